@@ -1,0 +1,401 @@
+Sitkan-TSF slice specification
+==============================
+
+The slice is the hit-clustering and track-segment finder of a level-1 pixel track-trigger ASIC in IHP SG13G2. The chip
+deals whole events round-robin to eight identical slices, so one slice takes one event in every eight bunch crossings:
+one event per 24 core cycles in fast mode (``clk_bx3``, 120.24 MHz, period 8.3167 ns) and one per 16 in slow mode
+(``clk_bx2``, 80.16 MHz, period 12.475 ns). Six hit streams, one per detector plane, are built into six SRAM event
+buffers. When an event closes, its hits are read out, clustered, mapped to plane coordinates and loaded into the search
+engine, which pairs seeds of plane y1 with hits of y2, confirms them in y3 and in two of the three x planes, and writes
+64-bit segment records into an output buffer that releases them exactly 72 core cycles after the close. What is seen at
+the ports and registers is in ``interface.rst``; this page explains how the slice produces it.
+
+The tracking scheme follows the Pixel Trigger System specifications, sections Pixel Processor and FPGA Tracker: hits are
+grouped by event, clustered along rows within a column, translated from chip, column and row to plane positions, and
+segments are built from a seed plane, the next y plane, a projection into the third y plane and two of three x planes.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - job
+   * - ``tsf_event_builder``
+     - 6
+     - parses its plane's packets, applies the packet rules and writes accepted hits into its event buffer at
+       {event[7:3], hit[3:0]}; keeps the hit count of each slot
+   * - ``tsf_event_buffer``
+     - 6
+     - wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``: port A writes, port B reads
+   * - ``tsf_close_control``
+     - 1
+     - slot states, trailer flags, timeouts, the close queue with its spacing rule, the cycle counter
+   * - ``tsf_readout``
+     - 1
+     - reads the next closed event from all six buffers, one hit per cycle and plane
+   * - ``tsf_clusterer``
+     - 6
+     - joins runs of adjacent rows in one column
+   * - ``tsf_mapper``
+     - 6
+     - chip, column and row to plane x and y with the chip-row and chip-column offsets
+   * - ``tsf_search_engine``
+     - 1
+     - seed queues, comparator arrays with two banks, the pair loop, projection, y3 and x compares
+   * - ``tsf_formatter``
+     - 1
+     - builds the 64-bit record of each kept pair
+   * - ``tsf_output_buffer``
+     - 1
+     - two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (record bits 63:32 and 31:0), the release queue and the east-edge
+       output registers, error flags included
+   * - ``tsf_config``
+     - 1
+     - the register map in the core domain, the switch window and the sticky error status
+   * - ``tsf_apb_if``
+     - 1
+     - APB3 completer in the ``pclk`` domain, one request and acknowledge crossing to ``tsf_config``
+   * - ``tsf_clock_mux``
+     - 1
+     - glitch-free selection of ``clk_bx3``, ``clk_bx2`` or ``scan_clk`` onto ``core_clk``
+   * - ``tsf_clock_gate``, ``tsf_clock_select``, ``tsf_sync``, ``tsf_reset_sync``, ``tsf_record_ram``
+     -
+     - wrappers of the clock gate cell, the ``pclk`` test mux, the two-flop synchronizer, the reset synchronizer and the
+       256x32 output memory
+
+Event building
+--------------
+
+Each builder registers its input word at the sampling edge W, decodes it in the next cycle and writes an accepted hit
+into port A of its buffer at address {event[7:3], count[3:0]}. The hit count of each slot is kept in the builder (32
+counts of 5 bits) and cleared when the slot is freed. The builder asks close control for the state of the header's slot
+during decode; close control answers from its slot table for all six planes at once.
+
+Close control holds, per slot, the state (free, open, complete, closed), the event number, six trailer flags, the edge of
+the first header, and per slot the last closed event with a valid bit. A free-running 10-bit cycle counter, ``now``,
+is kept here and shared with the back end for time stamps. The close queue has eight entries. Events enter it at
+completion and leave it when the readout takes them. The close spacing keeps the next close at least 24 or 16 cycles
+after the previous one, by the mode of the previous event's tag.
+
+Words at edges up to C + 2 see their event as not yet closed: the close takes effect in the builders three edges after
+the port edge C, because a port word reaches the slot table two edges after it is sampled. A header at edge W sees the
+slot as free once the readout has finished the slot, from internal edge G + R + 1 on (see Core schedule).
+
+During a mode switch window every slot with an open packet, and every slot that accepts a header, is marked, and the mark
+is carried in the event's tag as a protocol error.
+
+Core schedule
+-------------
+
+All edges below are ``core_clk`` edges on one scale with the port edges of ``interface.rst``. The reference model follows
+this schedule exactly, and the RTL must meet it to the cycle, because the search budget, and so the truncation of a
+search under backlog, depends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - event complete (port)
+     - T (last trailer's edge, or W_first + timeout)
+   * - completion registered in close control
+     - T + 3
+   * - close (port reference), spacing rule applied
+     - C = max(T, C_prev + S_prev)
+   * - close registered, event in the close queue marked closed
+     - C + 3
+   * - readout grant
+     - G, the first edge that meets every condition below
+   * - address of hit k (0 <= k < R) at the buffers
+     - G + 1 + k
+   * - buffer output registered at the macro's pins
+     - G + 3 + k
+   * - hit k in the readout register at the clusterer's input
+     - G + 4 + k
+   * - last cluster of the event out of the clusterers
+     - at most G + R + 5
+   * - last cluster mapped
+     - at most G + R + 6
+   * - bank complete (last array write)
+     - G + R + 7
+   * - search cycles j = 1 .. N registered
+     - S + j, with S = max(G + R + 7, S_prev + N_prev)
+   * - projection, compares, decision of the pair of cycle j
+     - S + j + 1, S + j + 2, S + j + 3
+   * - record written into the output buffer
+     - S + j + 6 at the latest
+   * - record i of the event at the port
+     - C + 72 + i
+
+R is the number of read cycles, the largest hit count of the six planes for the event, and at least 1. Events are
+loaded alternately into bank 0 and bank 1, in the order of their grants.
+
+The readout grant G of the next closed event in the queue is the first edge at which all hold:
+
+1. G >= C + 4 (the event has closed);
+2. G >= G_prev + R_prev (the readout has issued every address of the previous event);
+3. the bank that the event will fill can be claimed. A bank can be claimed when the event last loaded into it has
+   started its search (S_b <= G) and either its search has ended (S_b + N_b <= G) or G >= S_b + B_b - 4.
+
+Rule 3 lets the readout start while the bank is still being searched, because the first array write comes no earlier
+than G + 8 and the last compare that reads the bank is at S_b + N_b + 2. Without it the two banks hold an event for the
+whole load and search (25 + 24 + 2 cycles in fast mode), which is more than two event periods.
+
+The search budget of an event is
+
+   B = min(MB, C + 63 - S)
+
+where MB is 24 in fast mode and 16 in slow mode, by the event's tag. C + 63 - S is the last cycle whose record can still be
+written before the output buffer reads it for release at C + 72 (write at S + j + 6 before the read at C + 70). If
+B <= 0 the event is not searched (N = 0). The search loop is::
+
+   while true:
+       if no marked y2 entry is left:
+           if the seed queue is empty:            end (normal)
+           if seeds taken == seed cap:             end (truncated)
+           if cycles == B:                         end (truncated)
+           take the next seed, mark its y2 matches; seeds taken += 1; cycles += 1
+       else:
+           if pairs taken == pair cap:             end (truncated)
+           if cycles == B:                         end (truncated)
+           issue the lowest marked entry with the seed as a pair; clear it; pairs taken += 1; cycles += 1
+
+N is the final cycle count. An event with no seed takes no cycle.
+
+Budgets, worked through
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In sustained fast traffic with 16 hits per plane and events closing every 24 cycles, the grant is at C + 4, the bank is
+complete at C + 27 and the search runs from C + 28 to at most C + 51. The last record is written by C + 57 and could
+leave at C + 60, which is the unpadded close-to-output path (the limit is 63). The output buffer pads it to 72. The bank
+is claimed by the event after next at S + 20, which is before its grant at C + 52. So the search engine is the bottleneck
+at one event per 24 cycles, with B = 24 for every event.
+
+In slow mode with 12 hits per plane, the grant is at C + 4, the bank is complete at C + 23, the search runs to C + 39,
+and the next grant but one (C + 36) finds the bank claimable (S + 16 - 4 = C + 35). One event per 16 cycles is sustained.
+
+With 16 hits per plane in slow mode, which the outer stations never send, the claim rule delays every second grant by three more
+cycles than the one before, the search starts later and later, and B falls below 16 after about fourteen events. Searches are then
+truncated and flagged, and records still leave at C + 72. The deadline test of the testbench uses this case.
+
+Clustering and mapping
+----------------------
+
+The readout presents hit k of every plane whose count exceeds k, with a last marker on each plane's last hit. A
+clusterer keeps one run (chip, column, first row, last row). A hit with the same chip and column and a row one above the
+last row extends the run. Any other hit sends out the run and starts a new one, and the last hit sends out the run that it
+ends one cycle later. The cluster's row is (first + last) / 2 rounded down, and its size tag is the run length minus one,
+at most 3.
+
+A mapper adds ``OFFSET_X[plane][chip column]`` to the pixel column and ``OFFSET_Y[plane][chip row]`` to the pixel row,
+both in 12 bits. One cycle covers a 16-way select of a 12-bit offset and a 12-bit add.
+
+A detector plane of about 10 cm x 10 cm holds 16 x 180-pixel chips in columns of 50 um and rows of 400 um, so one offset
+per chip column and one per chip row (32 x 12 bits per plane) cover a grid of up to 16 x 16 chips, where a full per-chip
+table would need 25,000 flops.
+
+Search engine
+-------------
+
+The engine has two banks. Each bank holds a seed queue of 16 entries (y1 clusters inside a seed region, x, y and size
+tag) and five comparator arrays of ARRAY_DEPTH entries (y2, y3, x1, x2, x3; x, y, valid, and the size tag for y2).
+Loading clears the bank's valid bits at its first write. The search loop runs on one bank while the other is loaded.
+
+A seed cycle pops the seed register and registers the y2 match vector, every y2 entry compared with the seed in both
+coordinates against ``WIN_PAIR``. A pair cycle selects the lowest set bit of the match vector, sends the seed and that y2
+entry down the pair pipeline with the bank select, and clears the bit. These are the two loops of the design that can't
+be pipelined: the seed register fans out to every y2 comparator, and the priority select must return the next match
+within one cycle. Both are kept to one compare or one priority encode of ARRAY_DEPTH bits between registers.
+
+The pair pipeline never feeds back. Projection registers p = 2 * y2 - seed per coordinate in 14-bit signed form. The next
+stage compares every y3 entry with p against ``WIN_Y3`` and the x1, x2 and x3 arrays with the seed, the y2 hit and p against
+``WIN_X``, and registers the match vectors. The last stage reduces them to "y3 found" and the count of x planes, and keeps
+the pair when y3 is found and at least two x planes count. Each pair carries its bank select, and a bank is released two
+cycles after its last pair has been issued.
+
+The arrays load through clock gates, one per array and bank, enabled only while that array takes a cluster, and the gate
+cells sit as leaf drivers of their registers.
+
+Output buffer
+-------------
+
+The formatter writes each kept pair's record into the two 256x32 memories at the next address of a ring of 256. A release
+queue of eight entries holds each event's close edge C, first address, record count and event flags. The release logic
+reads record i at the memories at C + 69 + i, registers the memory outputs at their pins at C + 71 + i and drives the
+ports from the output registers at C + 72 + i, setting bit 0 on the event's last record. At most 24 records of one event
+are in flight and the closes are at least 16 cycles apart, so at most about 92 of the 256 places are in use.
+
+The error flags reach the same output registers: the builders' word flags and the close queue overflow arrive three
+edges after their cause and leave at cause + 4, the event flags leave with the event's release at C + 72, and
+``ERR_MASK`` is applied in that last register. The unmasked flags of the same edge set ``ERR_STATUS``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_bx3``
+     - chip clock generator, west pin
+     - 8.3167 ns
+     - fast mode source of ``core_clk``, and the mux's own fast-side flops
+   * - ``clk_bx2``
+     - chip clock generator, west pin
+     - 12.475 ns
+     - slow mode source of ``core_clk``, and the mux's own slow-side flops
+   * - ``core_clk``
+     - output of the clock mux's OR3
+     - that of its source
+     - every core flop and all eight memories
+   * - ``pclk``
+     - control fabric, north pin
+     - 20 ns
+     - APB interface, through a test mux
+   * - ``scan_clk``
+     - test controller, south pin
+     - 40 ns
+     - scan shift of every scanned flop
+
+``tsf_clock_mux`` sits next to the west clock pins. It has one clock gate per source and one OR3 whose output is the root
+of the single core tree. The fast gate's enable is the mode request synchronized in the ``clk_bx3`` domain and interlocked
+with the slow side's enable, itself synchronized into ``clk_bx3``; the slow gate's likewise. The third OR input is
+``scan_clk`` through its own gate, enabled by ``test_mode``, which also holds both source enables off, so there is no
+separate test mux. The gate cells hold their output low while disabled, so ``core_clk`` rests low during a switch.
+
+The mode in use (the slow gate's enable) is synchronized back into ``core_clk`` for ``STATUS`` and the event tags, and the
+switch window closes 16 cycles after it changes. The mux flops reset with ``rst_n`` to fast mode. They are not scanned.
+
+The tree is built once: a trunk of large buffers on Metal5 with double spacing from the mux to the centre of the die, then
+a balanced tree of fanout 8 at most (the Liberty limit), whose top levels also use the double-spaced rule. Insertion
+delay from the clock pin must stay within 2.7 ns at the slow corner with the late derate in both functional modes, and
+skew within 0.6 ns over all sinks, memories included.
+
+.. list-table:: Insertion budget per segment (slow corner, late derate)
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - input pin, buffer, clock gate and OR3
+     - 0.7 ns
+   * - trunk to the die centre (about 1.3 mm on Metal5)
+     - 0.8 ns
+   * - balanced tree to the leaves, array clock gates included
+     - 1.0 ns
+   * - margin
+     - 0.2 ns
+
+Resets
+------
+
+``rst_n`` is synchronized by ``tsf_reset_sync`` into ``core_clk`` (and, inside the clock mux, into each source's
+domain): asserted at once, released after two edges. Every other core flop resets synchronously from the synchronized
+reset, so scan shift is never disturbed by a reset flop. ``presetn`` is synchronized into the ``pclk`` domain likewise.
+
+The APB side keeps a core-in-reset flag. ``rst_n`` sets it at once through an asynchronous set; it clears when the
+synchronized core reset, passed through a ``pclk`` synchronizer, shows the core out of reset. The flag itself passes
+through a second two-flop ``pclk`` synchronizer before any request, ready or error logic reads it, so every flop of the
+APB side sees its rise in the same cycle, and a short reset pulse is still caught by the asynchronous set. A request open
+when the synchronized flag rises is withdrawn and the transfer completes with ``apb_slverr``. The core side ignores a
+request that was already high when its reset ended, until it has gone low.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``pclk``
+     - ``core_clk``
+     - request level
+     - two-flop synchronizer; address, data and direction held stable while it is high
+   * - ``core_clk``
+     - ``pclk``
+     - acknowledge level
+     - two-flop synchronizer; read data held stable while it is high
+   * - ``core_clk``
+     - ``clk_bx3``, ``clk_bx2``
+     - mode request
+     - two-flop synchronizer in each domain
+   * - ``clk_bx3``, ``clk_bx2``
+     - each other
+     - enable state (interlock)
+     - two-flop synchronizer
+   * - ``clk_bx2``
+     - ``core_clk``, ``pclk``
+     - mode in use
+     - two-flop synchronizer
+   * - ``rst_n``, ``presetn``
+     - every domain
+     - reset
+     - reset synchronizer; core-in-reset flag as above
+
+Each crossing is bounded in the constraints by ``set_max_delay`` of one destination period, with the hold check removed.
+
+Scan
+----
+
+Every flop except those of the clock mux and the reset synchronizers is replaced by its scan twin and stitched into 16
+chains of about equal length by location, the ``pclk`` domain on chains of its own. No chain ends on a synchronizer's
+first stage. ``scan_en`` has its own buffer tree. The memories' enables are held off while ``scan_en`` is high, so a
+shift leaves them alone. The array clock gates have a test enable tied to ``scan_en``.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - stream load
+     - 18 words per 24 cycles
+     - header, 16 hits and trailer per plane per event
+   * - event buffer
+     - 32 slots x 16 hits
+     - one 512x32 memory per plane, slot = event[7:3]
+   * - comparator state
+     - 5 x 2 x ARRAY_DEPTH x 24 bits
+     - five arrays, two banks, 12-bit x and y (about 2,400 flops at depth 10)
+   * - output buffer depth in use
+     - about 92 of 256
+     - 24 records per event, at most four events between write and release
+   * - fast-mode path, close to last record ready
+     - 60 cycles
+     - 4 + 23 + 24 + 9, against a limit of 63
+   * - SRAM read slack, 512x32
+     - about 1 ns
+     - 6.6 ns clock-to-output against 8.32 ns, with the flop at the pin and the early memory clock
+   * - search loop
+     - about 4.4 ns
+     - seed register fanout to ten 12-bit window compares and the match register
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis: core area = (standard-cell area with scan flops + 1,096,435 um2 of
+memories) / 0.52, with the width 1.6 times the height, long east to west. The six event buffers (685.49 x 219.77 um, pins
+on Metal2 along one long edge, Metal1 to Metal4 blocked) form a north row of y1, y2, y3 (R0, pins facing south) and a south
+row of x1, x2, x3 (MX, pins facing north), west to east, against the core edge. Between them runs a logic band along the
+whole width. Each plane's builder, readout register, clusterer and mapper sit under its own buffer's pin edge, the search
+engine in the middle of the band, and the formatter east of it. The two output buffers (702.83 x 136.97 um) sit back to
+back at the east end of the band, the upper one MX with its pins facing north and the lower one R0 with its pins facing
+south, each onto an open lane of the band. Record bits 63:32 leave from the north lane and bits 31:0 from the south lane
+on the east edge, with ``err_flags`` beside them. Hit pins are on the west edge within the band, y planes above x planes.
+APB pins use the north edge where the north row leaves it free, scan pins the south edge likewise. Channels between
+memories are at least 40 um, with soft blockages over their mouths.
+
+The power grid uses Metal1 followpins, Metal5 horizontal straps (also across the memories' Metal4 supply pins) and
+TopMetal1 vertical straps, which carry the block's power pins. TopMetal2 is left to the chip. Signals and clocks route
+on Metal1 to Metal5.
