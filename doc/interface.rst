@@ -119,14 +119,24 @@ A plane is idle until a header arrives. The header is checked in this order, and
 whole packet (the header, its hits and its trailer are discarded and nothing is stored):
 
 1. Event bits 2:0 differ from ``SLICE.index``: protocol error.
-2. The slot holds another event that is open, complete or waiting for readout: slot overrun (flag 2).
-3. The slot's last closed event equals this event number: late packet (flag 2).
+2. The slot holds another event number that is open, complete or waiting for readout: slot overrun (flag 2).
+3. The slot holds this event number and it is closed, or the slot is free and marked as last closed with this event
+   number: late packet (flag 2).
 4. This plane has already sent its trailer for this event: protocol error.
+
+Because the slot is event[7:3] and event[2:0] is fixed, each slot only ever sees one event number, which comes back
+every 32 events of this slice. The last-closed mark of slot s is therefore cleared when a header opens slot s XOR 16,
+half a turn ahead, and a late packet is recognised for about 16 event periods after its event closed. For the same
+reason a slot overrun by an event 256 numbers later can't be told from a late or extra packet; rule 2 catches only a
+header of another number, which follows a change of ``SLICE``. ``TIMEOUT`` must stay below 256 cycles (half a turn in
+slow mode) so that no event holds its slot when its number comes round again.
+
+A dropped packet's hits and trailer are dropped without further flags, and its trailer ends it.
 
 Otherwise the packet is accepted. The first accepted header of an event opens the slot, and its edge starts the event's
 timeout. Each hit of an accepted packet is stored when its time tag equals the header's event bits 5:0 and fewer than 16
-hits of this plane are stored for the event; a hit with another tag is dropped with a time tag mismatch (flag 0), and a
-hit beyond the sixteenth is dropped with a hit overflow (flag 1). The trailer ends the packet and marks the plane done for
+hits of this plane are stored for the event; a hit with another tag is dropped with a time tag mismatch (flag 0) whether
+or not 16 hits are stored, and a hit with the right tag beyond the sixteenth is dropped with a hit overflow (flag 1). The trailer ends the packet and marks the plane done for
 the event. A trailer whose event number differs from the header's raises a protocol error and still ends the packet.
 
 Out of sequence, each of these raises a protocol error and is dropped: a hit or trailer while the plane is idle, a header
@@ -143,7 +153,8 @@ An event is complete at edge T, which is:
 
 - the edge of the last of the six trailers, when all six planes have marked it done, or
 - W_first + ``TIMEOUT.cycles``, where W_first is the edge of its first accepted header, if that comes first. The event
-  then carries the timeout flag (flag 3).
+  then carries the timeout flag (flag 3). A last trailer at exactly that edge completes the event without flag 3.
+  ``TIMEOUT`` is compared with its value at each edge.
 
 Complete events wait in a close queue of eight entries in order of completion. Events that complete at the same edge
 enter in order of slot number, lowest first. The close edge of each event is
@@ -152,8 +163,9 @@ enter in order of slot number, lowest first. The close edge of each event is
 
 where C_prev is the close edge of the event closed before it and S_prev is 24 if that event closed in fast mode and 16
 if in slow mode. So two events never close less than one event period apart, and their records never meet on the output.
-An event that completes while eight events are queued is discarded: its slot is freed as if read out, it has no records,
-and the close queue overflow flag (flag 6) rises at T + 4.
+An event that completes while eight events are queued (complete and not yet taken by the readout; one taken at edge
+T + 3 has left) is discarded: its slot is freed from edge T + 3 with this event as its last closed, it has no records,
+packets still open for it are dropped without further flag, and the close queue overflow flag (flag 6) rises at T + 4.
 
 At its close an event is given a tag with the current mode (fast or slow), which fixes its search budget (24 or 16 cycles),
 its seed and pair caps (``CAPS_FAST`` or ``CAPS_SLOW`` as they stand at that edge) and the spacing above. Events keep
@@ -195,7 +207,7 @@ Processing
 
 Each event is processed as the specification describes (sections Clusterer, Mapper and Search engine). In short:
 
-1. Each plane's stored hits are read in the order they arrived. A run of hits in consecutive words with the same chip,
+1. Each plane's stored hits are read in the order they arrived. A run of hits in consecutive stored hits with the same chip,
    the same column and rows increasing by exactly 1 becomes one cluster at row (first + last) / 2, rounded down, with a
    size tag of 0, 1 or 2 for runs of 1, 2 or 3 hits and 3 for longer runs.
 2. Each cluster is mapped to plane coordinates: x = ``OFFSET_X[plane][chip column]`` + pixel column and
@@ -222,7 +234,8 @@ Error flags
 -----------
 
 ``err_flags[k]`` is high for one cycle per cause, and several causes of one flag at one edge give a single pulse. Bit k of
-``ERR_MASK`` set to 1 keeps flag k low at the port. ``ERR_STATUS`` records every cause, masked or not, until cleared.
+``ERR_MASK`` set to 1 keeps flag k low at the port. ``ERR_STATUS`` records every cause, masked or not, at the edge
+at which the flag reaches the port, until cleared.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +317,7 @@ ignore writes.
      - ``TIMEOUT``
      - RW
      - 200
-     - [11:0] cycles from the first header to a timeout close (0 acts as 1)
+     - [8:0] cycles from the first header to a timeout close (0 acts as 1); keep below 256
    * - 0x014
      - ``ERR_MASK``
      - RW
@@ -380,7 +393,7 @@ APB timing
 The slice is an APB3 completer. A transfer's setup phase is the ``pclk`` cycle with ``apb_sel`` high and ``apb_enable``
 low; its access phase follows with both high, and lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr`` are
 valid in that last cycle only, and ``apb_rdata`` is 0 at other times. A register access waits while the request crosses
-to the core and the acknowledge comes back, about 4 ``pclk`` cycles plus 3 ``core_clk`` cycles. Software must not change
+to the core and the acknowledge comes back, 6 or 7 ``pclk`` cycles in the access phase. Software must not change
 the address or data during the access phase, as APB requires.
 
 A write takes effect at one ``core_clk`` edge, the edge at which the core takes the request. Settings read during
@@ -402,7 +415,7 @@ clock in use. The window closes 16 ``core_clk`` cycles after the core sees the n
 The hit senders move to the new clock on their own schedule, which must lie inside the window. Words offered while
 ``core_clk`` is stopped are not sampled. Every event that has a packet open at any edge of the window, or accepts a
 header in it, carries the protocol error flag (flag 7) with its results, because words may have been lost or sampled
-twice. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
+twice. A packet counts as open from its header's edge through its trailer's edge. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
 C + 72 with correct records.
 
 Resets
@@ -421,7 +434,8 @@ falls completes the same way, with ``apb_slverr``. The core ignores a request th
 until the request has gone away. The first transfer whose setup phase follows the release (``STATUS`` reads and any
 write) completes normally.
 
-``presetn`` resets the APB side alone: ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 while it is low, an open
+``presetn`` resets the APB side alone: ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 from the first ``pclk``
+edge after it falls until it is released, an open
 transfer is abandoned, and no transfer is taken. The core keeps running on the same clock with the same settings, since
 the mode request and all settings live in the core domain. A register write whose request had already reached the core
 takes effect; one whose request had not is lost. The first transfer after ``presetn`` is released completes normally.
@@ -452,6 +466,9 @@ Ordering at shared resources
      - as in Resets above
    * - ``ERR_STATUS`` clear and a new cause at one edge
      - the bit stays set
+   * - ``MODE`` write while a switch window is open
+     - ``MODE`` reads back the new value at once; the request reaches the clock mux when the open window closes, and
+       a new window opens one cycle later
 
 Scan
 ----

@@ -125,8 +125,10 @@ search under backlog, depends on it.
      - S + j, with S = max(G + R + 7, S_prev + N_prev)
    * - projection, compares, decision of the pair of cycle j
      - S + j + 1, S + j + 2, S + j + 3
-   * - record written into the output buffer
+   * - record taken by the output memories (write edge)
      - S + j + 6 at the latest
+   * - read address of record i taken by the output memories
+     - C + 70 + i
    * - record i of the event at the port
      - C + 72 + i
 
@@ -149,7 +151,8 @@ The search budget of an event is
    B = min(MB, C + 63 - S)
 
 where MB is 24 in fast mode and 16 in slow mode, by the event's tag. C + 63 - S is the last cycle whose record can still be
-written before the output buffer reads it for release at C + 72 (write at S + j + 6 before the read at C + 70). If
+written before the output buffer reads it for release at C + 72 (write taken at S + j + 6, one edge before the read
+address of record 0 is taken at C + 70). If
 B <= 0 the event is not searched (N = 0). The search loop is::
 
    while true:
@@ -177,7 +180,8 @@ at one event per 24 cycles, with B = 24 for every event.
 In slow mode with 12 hits per plane, the grant is at C + 4, the bank is complete at C + 23, the search runs to C + 39,
 and the next grant but one (C + 36) finds the bank claimable (S + 16 - 4 = C + 35). One event per 16 cycles is sustained.
 
-With 16 hits per plane in slow mode, which the outer stations never send, the claim rule delays every second grant by three more
+With 16 hits per plane in slow mode, which the outer stations never send (and which a plane can't even send in 16 cycles,
+so the testbench lets five planes run ahead and paces the events with x3), the claim rule delays every second grant by three more
 cycles than the one before, the search starts later and later, and B falls below 16 after about fourteen events. Searches are then
 truncated and flagged, and records still leave at C + 72. The deadline test of the testbench uses this case.
 
@@ -224,13 +228,14 @@ Output buffer
 
 The formatter writes each kept pair's record into the two 256x32 memories at the next address of a ring of 256. A release
 queue of eight entries holds each event's close edge C, first address, record count and event flags. The release logic
-reads record i at the memories at C + 69 + i, registers the memory outputs at their pins at C + 71 + i and drives the
-ports from the output registers at C + 72 + i, setting bit 0 on the event's last record. At most 24 records of one event
+registers the read address of record i at C + 69 + i, the memories take it at C + 70 + i, their outputs are registered at
+their pins at C + 71 + i, and the ports are driven from the output registers at C + 72 + i, with bit 0 set on the event's
+last record. At most 24 records of one event
 are in flight and the closes are at least 16 cycles apart, so at most about 92 of the 256 places are in use.
 
 The error flags reach the same output registers: the builders' word flags and the close queue overflow arrive three
 edges after their cause and leave at cause + 4, the event flags leave with the event's release at C + 72, and
-``ERR_MASK`` is applied in that last register. The unmasked flags of the same edge set ``ERR_STATUS``.
+``ERR_MASK`` is applied in that last register. The flags of the same edge, before the mask, set ``ERR_STATUS``.
 
 Clocks
 ------
@@ -332,7 +337,7 @@ Crossings
      - enable state (interlock)
      - two-flop synchronizer
    * - ``clk_bx2``
-     - ``core_clk``, ``pclk``
+     - ``core_clk``
      - mode in use
      - two-flop synchronizer
    * - ``rst_n``, ``presetn``
