@@ -10,8 +10,10 @@ Cycles and edges
 
 All hit, segment and error ports are timed by ``core_clk``, the clock at the output of the slice's clock mux, which is
 ``clk_bx3`` in fast mode and ``clk_bx2`` in slow mode. We number its rising edges. A word "at edge W" is a word whose
-``hit_*_valid`` is high when rising edge W samples it. An output "at edge E" is an output that a register outside the
-slice, clocked by the same edge, samples at E. A latency of N cycles from an input at W means an output at W + N.
+``hit_*_valid`` is high when rising edge W samples it into the slice's input register. An output "at edge E" is one
+that the slice's output register takes at edge E and drives from then until edge E + 1, so a register outside the slice
+samples it at E + 1. A latency of N cycles from an input at W means an output at W + N: the output register changes N
+edges after the input register took the word.
 
 Ports
 -----

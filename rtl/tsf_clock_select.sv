@@ -1,0 +1,16 @@
+// Test multiplexer of the APB clock
+module tsf_clock_select (
+  input  logic functional_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic selected_clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (functional_clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (selected_clk)
+  );
+
+endmodule
