@@ -127,8 +127,8 @@ whole packet (the header, its hits and its trailer are discarded and nothing is 
 4. This plane has already sent its trailer for this event: protocol error.
 
 Because the slot is event[7:3] and event[2:0] is fixed, each slot only ever sees one event number, which comes back
-every 32 events of this slice. The last-closed mark of slot s is therefore cleared when a header opens slot s XOR 16,
-half a turn ahead, and a late packet is recognised for about 16 event periods after its event closed. For the same
+every 32 events of this slice. The last-closed mark of slot s is therefore cleared two edges after a header opens slot
+s XOR 16, half a turn ahead (a close of slot s at that edge sets it again), and a late packet is recognised for about 16 event periods after its event closed. For the same
 reason a slot overrun by an event 256 numbers later can't be told from a late or extra packet; rule 2 catches only a
 header of another number, which follows a change of ``SLICE``. ``TIMEOUT`` must stay below 256 cycles (half a turn in
 slow mode) so that no event holds its slot when its number comes round again.
@@ -156,7 +156,7 @@ An event is complete at edge T, which is:
 - the edge of the last of the six trailers, when all six planes have marked it done, or
 - W_first + ``TIMEOUT.cycles``, where W_first is the edge of its first accepted header, if that comes first. The event
   then carries the timeout flag (flag 3). A last trailer at exactly that edge completes the event without flag 3.
-  ``TIMEOUT`` is compared with its value at each edge.
+  ``TIMEOUT`` is taken when the event opens.
 
 Complete events wait in a close queue of eight entries in order of completion. Events that complete at the same edge
 enter in order of slot number, lowest first. The close edge of each event is
@@ -165,8 +165,8 @@ enter in order of slot number, lowest first. The close edge of each event is
 
 where C_prev is the close edge of the event closed before it and S_prev is 24 if that event closed in fast mode and 16
 if in slow mode. So two events never close less than one event period apart, and their records never meet on the output.
-An event that completes while eight events are queued (complete and not yet taken by the readout; one taken at edge
-T + 3 has left) is discarded: its slot is freed from edge T + 3 with this event as its last closed, it has no records,
+An event that completes while eight events are queued (complete and not yet taken by the readout at edge T; one taken
+after T still counts) is discarded: its slot is freed from edge T + 3 with this event as its last closed, it has no records,
 packets still open for it are dropped without further flag, and the close queue overflow flag (flag 6) rises at T + 4.
 
 At its close an event is given a tag with the current mode (fast or slow), which fixes its search budget (24 or 16 cycles),
@@ -416,7 +416,7 @@ clock in use. The window closes 16 ``core_clk`` cycles after the core sees the n
 
 The hit senders move to the new clock on their own schedule, which must lie inside the window. Words offered while
 ``core_clk`` is stopped are not sampled. Every event that has a packet open at any edge of the window, or accepts a
-header in it, carries the protocol error flag (flag 7) with its results, because words may have been lost or sampled
+header in it, up to edge C + 2, carries the protocol error flag (flag 7) with its results, because words may have been lost or sampled
 twice. A packet counts as open from its header's edge through its trailer's edge. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
 C + 72 with correct records.
 

@@ -218,6 +218,7 @@ class Event:
     number: int
     slot: int
     first_header: int
+    timeout: int = 1
     hits: list = field(default_factory=lambda: [[] for _ in range(PLANES)])
     done: set = field(default_factory=set)
     flags: int = 0
@@ -280,6 +281,7 @@ class SliceModel:
         # edge-indexed work
         self._builder_closes = {}
         self._slot_frees = {}
+        self._late_clears = {}
         self._output_records = {}
         self._output_flags = {}
 
@@ -365,7 +367,7 @@ class SliceModel:
         while self._word_edges and self._word_edges[0] not in self._words:
             heapq.heappop(self._word_edges)
         edges = self._word_edges[:1]
-        for table in (self._mode_changes, self._builder_closes, self._slot_frees):
+        for table in (self._mode_changes, self._builder_closes, self._slot_frees, self._late_clears):
             edges.extend(table)
         edges.extend(self._output_records)
         edges.extend(self._output_flags)
@@ -376,6 +378,8 @@ class SliceModel:
         if edge in self._mode_changes:
             self.slow = self._mode_changes.pop(edge)
 
+        for slot in self._late_clears.pop(edge, []):
+            self._last_closed[slot] = None
         for event in self._builder_closes.pop(edge, []):
             self._close_in_builders(event)
         for event in self._slot_frees.pop(edge, []):
@@ -441,13 +445,15 @@ class SliceModel:
             return
 
         if held is None:
-            held = Event(number, slot, edge)
+            held = Event(number, slot, edge, max(self.registers[TIMEOUT] & 0x1FF, 1))
             self._slots[slot] = held
             self._open.append(held)
 
             # A late packet is caught until the slot half a turn ahead opens; after that the
-            # same number belongs to the next turn of the event counter.
-            self._last_closed[slot ^ SLOTS // 2] = None
+            # same number belongs to the next turn of the event counter. The open reaches the
+            # slot table two edges later, and a close of that slot at the same edge wins.
+            clear = edge + CLOSE_TO_BUILDERS - 1
+            self._late_clears.setdefault(clear, []).append(slot ^ SLOTS // 2)
 
         builder.state = TAKING
         builder.event = held
@@ -487,9 +493,8 @@ class SliceModel:
         self._completing.append(event)
 
     def _check_timeouts(self, edge):
-        timeout = max(self.registers[TIMEOUT], 1)
         for event in list(self._open):
-            if edge - event.first_header >= timeout:
+            if edge - event.first_header >= event.timeout:
                 event.flags |= TIMEOUT_CLOSE
                 self._complete(event, edge)
 
@@ -504,7 +509,7 @@ class SliceModel:
             event.flags = CLOSE_QUEUE_OVERFLOW
             release = edge + WORD_FLAG_LATENCY
             self._output_flags[release] = self._output_flags.get(release, 0) | CLOSE_QUEUE_OVERFLOW
-            self._slot_frees.setdefault(release, []).append(event)
+            self._slot_frees.setdefault(edge + CLOSE_TO_BUILDERS, []).append(event)
         self._completing = []
 
     def _try_close(self, edge):
