@@ -422,7 +422,7 @@ def array_case(model, far_entries):
 
 
 def test_array_overflow():
-    model = SliceModel()
+    model = SliceModel(array_depth=10)
     array_case(model, 10)
 
     # the eleventh y2 cluster is not loaded, so the seed finds no pair
@@ -432,7 +432,7 @@ def test_array_overflow():
 
 
 def test_array_full_without_overflow():
-    model = SliceModel()
+    model = SliceModel(array_depth=10)
     array_case(model, 9)
 
     assert model.records == [(83, 0x1000A00400C00607)]

@@ -6,7 +6,7 @@
 module tsf_pair_pipeline
   import tsf_pkg::*;
 #(
-  parameter int ARRAY_DEPTH = 10
+  parameter int ARRAY_DEPTH = 8
 ) (
   input  logic                              clk,
   input  logic                              reset,

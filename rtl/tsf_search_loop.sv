@@ -7,7 +7,7 @@
 module tsf_search_loop
   import tsf_pkg::*;
 #(
-  parameter int ARRAY_DEPTH = 10
+  parameter int ARRAY_DEPTH = 8
 ) (
   input  logic                              clk,
   input  logic                              reset,

@@ -5,7 +5,7 @@
 module tsf_slice
   import tsf_pkg::*;
 #(
-  parameter int ARRAY_DEPTH = 10
+  parameter int ARRAY_DEPTH = 8
 ) (
   // hit streams
   input  logic        hit_y1_valid,
