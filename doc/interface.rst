@@ -217,7 +217,7 @@ Each event is processed as the specification describes (sections Clusterer, Mapp
 3. y1 clusters inside a seed region become seeds, in arrival order, at most 16. A seed region is the inner box
    (``SEED_INNER_X`` and ``SEED_INNER_Y``, bounds included) or everything outside the outer box (``SEED_OUTER_X`` and
    ``SEED_OUTER_Y``).
-4. The first ARRAY_DEPTH clusters of y2, y3, x1, x2 and x3 are loaded into the comparator arrays (ARRAY_DEPTH is 10).
+4. The first ARRAY_DEPTH clusters of y2, y3, x1, x2 and x3 are loaded into the comparator arrays (ARRAY_DEPTH is 8).
    Any further cluster of those planes is dropped and the event carries the array overflow flag (flag 4).
 5. The search takes seeds in order. For each seed it marks every y2 entry with |x2 - xs| <= ``WIN_PAIR.x`` and
    |y2 - ys| <= ``WIN_PAIR.y``, then takes the marked entries in index order, one pair per cycle. A seed takes one cycle
@@ -395,7 +395,8 @@ APB timing
 The slice is an APB3 completer. A transfer's setup phase is the ``pclk`` cycle with ``apb_sel`` high and ``apb_enable``
 low; its access phase follows with both high, and lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr`` are
 valid in that last cycle only, and ``apb_rdata`` is 0 at other times. A register access waits while the request crosses
-to the core and the acknowledge comes back, 6 or 7 ``pclk`` cycles in the access phase. Software must not change
+to the core and the acknowledge comes back, between 4 and 9 ``pclk`` cycles in the access phase, by the phase of the two clocks (the longest for the
+first transfer after ``presetn``). Software must not change
 the address or data during the access phase, as APB requires.
 
 A write takes effect at one ``core_clk`` edge, the edge at which the core takes the request. Settings read during
@@ -430,11 +431,12 @@ at e1 and e2 are ignored and words from e3 on are taken. Outputs ``seg_valid`` a
 Records of events closed before the reset are lost, and the memories keep stale contents that the reset makes
 unreachable.
 
-While the core is in reset, or until its release has reached the APB side, every APB transfer completes in its first
-access cycle with ``apb_slverr`` high, does nothing and reads 0. A transfer already waiting for the core when ``rst_n``
+While the core is in reset, and until its release has reached the APB side through two synchronizers (a few ``pclk``
+cycles after the core's own release), every APB transfer completes in its first access cycle with ``apb_slverr`` high,
+does nothing and reads 0. A transfer already waiting for the core when ``rst_n``
 falls completes the same way, with ``apb_slverr``. The core ignores a request that was raised before its reset ended,
-until the request has gone away. The first transfer whose setup phase follows the release (``STATUS`` reads and any
-write) completes normally.
+until the request has gone away. The first transfer whose setup phase follows the release on the APB side completes
+normally; one that starts before it may still end with ``apb_slverr``.
 
 ``presetn`` resets the APB side alone: ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 from the first ``pclk``
 edge after it falls until it is released, an open

@@ -15,6 +15,7 @@ CASES = ROOT / "tests" / "cases"
 # bench constants
 APB_WINDOW = 48
 OP_SPACING = 24
+REPLAY_GAP = 2000
 FLAG_GUARD = 4
 END_MARGIN = 30
 LATENCY = 72
@@ -251,13 +252,13 @@ def event_clusters(layout, tracks, hits_per_plane, largest_cluster=3, cluster_li
         while used < wanted:
             room = wanted - used
             spare = max(1, limit - len(clusters[plane]))
-            size = min(room, max(rng.randint(1, largest_cluster), -(-room // spare)), 4 if largest_cluster > 3 else 3)
+            size = min(room, max(rng.randint(1, largest_cluster), -(-room // spare)), 6)
             if noise_y1_seeds and plane == Y1:
                 x, y = rng.randint(INNER_X[0] + 5, INNER_X[1] - 5), rng.randint(INNER_Y[0] + 2, INNER_Y[1] - 2)
             else:
                 x, y = noise_point(layout, plane)
             cluster = layout.place(plane, x, y, size)
-            if cluster is None or cluster.size > room:
+            if cluster is None or cluster.size != size:
                 continue
             clusters[plane].append(cluster)
             used += cluster.size
@@ -272,6 +273,23 @@ def hit_words(number, clusters, rng, tag=None):
             words.append(hit_word(number if tag is None else tag, chip_row, chip_column, column, row,
                                   rng.getrandbits(4)))
     return words
+
+
+class Outputs:
+    """A phase's records, flags and events on its own edges."""
+
+    def __init__(self, model, offset):
+        self.records = [(edge - offset, data) for edge, data in model.records if edge >= offset]
+        self.flags = [(edge - offset, value) for edge, value in model.flags if edge >= offset]
+        self.events = []
+        for event in model.events:
+            if event["T"] is None or event["T"] < offset:
+                continue
+            event = dict(event)
+            for key in ("T", "C", "G", "S"):
+                if event[key] is not None:
+                    event[key] -= offset
+            self.events.append(event)
 
 
 # phases
@@ -365,6 +383,7 @@ class Run:
         self.rng = random.Random(seed)
         self.lines = [f"# {comment}"]
         self.log = []
+        self.history = []
         self.slow = False
         self.summary = {"phases": 0, "events": 0, "records": 0, "flag_edges": 0, "edges": 0}
         self.mask = 0
@@ -410,11 +429,8 @@ class Run:
 
     # reference model
 
-    def simulate(self, phase, delay=0):
-        phase.schedule()
-        model = tm.SliceModel()
-        for address, data in self.log:
-            model.write(address, data)
+    def feed(self, model, phase, offset, delay=0):
+        """Words and in-phase writes of a phase from edge offset on; returns the last edge fed."""
         cut = phase.reset_core[0] if phase.reset_core else None
         items = []
         for edge, words in phase.words.items():
@@ -425,14 +441,43 @@ class Run:
             items.append((edge + delay, 0, (address, data)))
         for edge, kind, content in sorted(items, key=lambda item: (item[0], item[1])):
             if kind == 0:
-                model.run(edge - 1)
+                model.run(offset + edge - 1)
                 model.write(*content)
             else:
                 for plane, data in sorted(content.items()):
-                    model.word(edge, plane, data)
-        last = max([edge for edge, _, _ in items] + [0])
+                    model.word(offset + edge, plane, data)
+        return offset + max([edge for edge, _, _ in items] + [0])
+
+    def simulate(self, phase, delay=0):
+        """Model outputs of a phase, after the earlier phases of the run replayed so that slot marks carry over."""
+        phase.schedule()
+        model = tm.SliceModel()
+        position = 0
+        offset = 0
+        for log_index, past in self.history:
+            for address, data in self.log[position:log_index]:
+                model.write(address, data)
+            position = log_index
+            last = self.feed(model, past, offset)
+            model.run(last + REPLAY_GAP)
+            offset = last + REPLAY_GAP + 1
+        for address, data in self.log[position:]:
+            model.write(address, data)
+        last = self.feed(model, phase, offset, delay)
         model.run(last + 3000)
-        return model
+        return Outputs(model, offset)
+
+    def flatten(self):
+        """Register writes that rebuild the present settings, with the phases' own writes in place."""
+        log = []
+        position = 0
+        for log_index, past in self.history:
+            log.extend(self.log[position:log_index])
+            log.extend((address, data) for _, address, data in sorted(past.writes))
+            position = log_index
+        log.extend(self.log[position:])
+        self.log = log
+        self.history = []
 
     def exact(self, phase):
         phase.schedule()
@@ -465,15 +510,19 @@ class Run:
 
         # ERR_STATUS reads
         clears = [(edge, data & 0xFF) for edge, address, data in phase.writes if address == tm.ERR_STATUS]
+
+        def status_before(edge):
+            status = self.status
+            events = [(flag, 1, value) for flag, value in model.flags if flag < edge]
+            events += [(clear, 0, value) for clear, value in clears if clear < edge]
+            for _, kind, value in sorted(events):
+                status = status | value if kind else status & ~value
+            return status
+
         for read in phase.status_reads:
             if any(read - FLAG_GUARD <= flag <= read + APB_WINDOW + FLAG_GUARD for flag in flag_edges):
                 raise RuntimeError(f"{self.name}: flags near the ERR_STATUS read at edge {read}")
-            status = self.status
-            events = [(edge, 1, value) for edge, value in model.flags if edge < read]
-            events += [(edge, 0, value) for edge, value in clears if edge < read]
-            for _, kind, value in sorted(events):
-                status = status | value if kind else status & ~value
-            phase.apb.append((read, f"apb read {tm.ERR_STATUS:03X} {status:08X}"))
+            phase.apb.append((read, f"apb read {tm.ERR_STATUS:03X} {status_before(read):08X}"))
 
         # phase lines
         end = max([phase.last_word_edge()] + [edge for edge, _ in records + flags] +
@@ -501,12 +550,10 @@ class Run:
         self.lines.extend(lines)
 
         # state carried to the next phase
+        self.history.append((len(self.log), phase))
         for _, address, data in phase.writes:
-            self.log.append((address, data))
             self.note_write(address, data)
-        for edge, value in model.flags:
-            if cut is None or edge <= cut:
-                self.status |= value
+        self.status = status_before(cut if cut is not None else end + 1)
         self.summary["phases"] += 1
         self.summary["events"] += len(closed)
         self.summary["records"] += len(records)
@@ -517,11 +564,13 @@ class Run:
     def core_reset(self):
         """The registers return to their reset values at a core reset."""
         self.log = []
+        self.history = []
         self.slow = False
         self.mask = 0
         self.status = 0
 
     def loose(self, phase):
+        self.flatten()
         phase.schedule()
         lines = ["phase loose"]
         for edge in sorted(phase.words):
@@ -562,7 +611,7 @@ def sustained(run, phase, layout, count, start, period, hits, first_slot=0, trac
             [(True, True, True)] * 4 + [(True, True, False), (False, True, True), (True, False, True),
                                        (True, False, False)])) for _ in range(rng.randint(*tracks))]
         tracks_here[0] = track_points(layout, "inner")
-        clusters = event_clusters(layout, tracks_here, hits, cluster_limit=10)
+        clusters = event_clusters(layout, tracks_here, hits, cluster_limit=tm.ARRAY_DEPTH)
         last = phase.event(start + index * period, number, clusters, rng, span=period)
         numbers.append(number)
     return numbers, last
@@ -608,7 +657,7 @@ def switch_stream(run, layout, first_slot, count, slow_after, switch_edge):
     phase = Phase("loose")
     before = Phase("exact")
     number = event_number(first_slot)
-    clusters = event_clusters(layout, [track_points(layout, "inner") for _ in range(4)], 16, cluster_limit=10)
+    clusters = event_clusters(layout, [track_points(layout, "inner") for _ in range(4)], 16, cluster_limit=tm.ARRAY_DEPTH)
     phase.event(0, number, clusters, rng)
     before.event(0, number, clusters, rng)
     phase.allowed.add(number)
@@ -616,7 +665,7 @@ def switch_stream(run, layout, first_slot, count, slow_after, switch_edge):
     phase.expected[number] = [data for _, data in model.records]
     for index in range(1, count):
         number = event_number(first_slot + index)
-        clusters = event_clusters(layout, [track_points(layout, "inner") for _ in range(3)], 12, cluster_limit=10)
+        clusters = event_clusters(layout, [track_points(layout, "inner") for _ in range(3)], 12, cluster_limit=tm.ARRAY_DEPTH)
         phase.event(24 * index, number, clusters, rng, span=24)
         phase.marks.append(24 * index)
         phase.allowed.add(number)
@@ -738,7 +787,9 @@ def run_reset_core():
 def run_reset_apb():
     run = Run("reset_apb", 5, "presetn alone in mid-traffic, in fast and in slow mode, and access after release")
     geometry = Geometry.regular()
-    layout = Layout(geometry, run.rng)
+
+    # the accesses around presetn rewrite offsets of chip row and column 14 and 15 of x3, which no hit uses
+    layout = Layout(geometry, run.rng, range(14), range(14))
     run.setup(geometry, timeout=100)
     for slow in (False, True):
         if slow:
@@ -776,7 +827,7 @@ def run_errors():
 
     def clean():
         tracks = [track_points(layout, "inner") for _ in range(2)]
-        return event_clusters(layout, tracks, 6, cluster_limit=10)
+        return event_clusters(layout, tracks, 6, cluster_limit=tm.ARRAY_DEPTH)
 
     # wrong slice index, reserved words and words out of sequence
     edge = 2
@@ -886,7 +937,7 @@ def run_timeouts():
     for index in range(16):
         number = event_number(index)
         tracks = [track_points(layout, "inner") for _ in range(rng.randint(2, 4))]
-        clusters = event_clusters(layout, tracks, 16, cluster_limit=10)
+        clusters = event_clusters(layout, tracks, 16, cluster_limit=tm.ARRAY_DEPTH)
         start = 2 + 24 * index
         for plane in range(PLANES):
             payload = hit_words(number, clusters[plane], rng)
@@ -910,7 +961,7 @@ def run_timeouts():
     run.config(tm.TIMEOUT, 0)
     phase = Phase("exact")
     for index in range(3):
-        number = event_number(20 + index)
+        number = event_number(16 + index)
         for plane in range(PLANES):
             phase.packet(plane, 2 + 30 * index, number, [hit_word(number, 5, 5, 50, 5)])
     run.exact(phase)
@@ -918,13 +969,14 @@ def run_timeouts():
     run.comment("close queue overflow: short events completing every other edge")
     run.config(tm.TIMEOUT, 250)
     phase = Phase("exact")
-    for index in range(14):
-        number = event_number(index)
+    # slots whose last-closed marks the earlier phases left set are avoided, or their headers would be late packets
+    for index, slot in enumerate(list(range(19, 32)) + [0]):
+        number = event_number(slot)
         tracks = [track_points(layout, "inner")]
-        clusters = event_clusters(layout, tracks, 2, cluster_limit=10)
+        clusters = event_clusters(layout, tracks, 2, cluster_limit=tm.ARRAY_DEPTH)
         for plane in range(PLANES):
             phase.packet(plane, 2 + 4 * index, number, hit_words(number, clusters[plane], rng))
-    sustained(run, phase, layout, 4, 300, 24, 16, first_slot=16)
+    sustained(run, phase, layout, 4, 300, 24, 16, first_slot=1)
     phase.read_status(phase.last_word_edge() + 200)
     model = run.exact(phase)
     if not any(event["discarded"] for event in model.events):
@@ -947,7 +999,7 @@ def run_limits():
         number = event_number(slot)
         tracks = [track_points(layout, "inner") for _ in range(seeds)]
         clusters = event_clusters(layout, tracks, [16] + [planes_hits] * 5, largest_cluster=1,
-                                  cluster_limit=None if overflow_plane is not None else 10, noise_y1_seeds=True)
+                                  cluster_limit=None if overflow_plane is not None else tm.ARRAY_DEPTH, noise_y1_seeds=True)
         for _ in range(extra_y2):
             x, y = tracks[0][Y2]
             cluster = layout.place(Y2, x + rng.randint(-8, 8), y + rng.choice([-1, 1]), 1)
@@ -989,7 +1041,7 @@ def run_limits():
     for index in range(24):
         number = event_number(index + 8)
         tracks = [track_points(layout, "inner") for _ in range(8)]
-        clusters = event_clusters(layout, tracks, [16, 16, 16, 16, 16, 14], cluster_limit=10)
+        clusters = event_clusters(layout, tracks, [16, 16, 16, 16, 16, 14], cluster_limit=tm.ARRAY_DEPTH)
         for plane in range(PLANES):
             payload = hit_words(number, clusters[plane], rng)
             if plane == X3:
@@ -1039,7 +1091,7 @@ def run_slots():
             x = geometry.offset_x[Y1][column]
             y = geometry.offset_y[Y1][row]
             tracks.append(track_points(layout, None, seed_box=(x + 20, x + 160, y + 2, y + 13)))
-        contents[slot] = event_clusters(layout, tracks, 8, cluster_limit=10)
+        contents[slot] = event_clusters(layout, tracks, 8, cluster_limit=tm.ARRAY_DEPTH)
     cursor = [2] * PLANES
     for plane in range(PLANES):
         for slot in plane_orders[plane]:
@@ -1098,7 +1150,7 @@ def run_registers():
 
     run.comment("address bits 1:0 are ignored")
     run.access(f"write {tm.TIMEOUT + 3:03X} 00000ABC")
-    run.access(f"read {tm.TIMEOUT + 1:03X} 00000ABC")
+    run.access(f"read {tm.TIMEOUT + 1:03X} {0xABC & FIELD_MASKS[tm.TIMEOUT]:08X}")
     run.access(f"write {tm.TIMEOUT + 2:03X} 000000C8")
     run.access(f"read {tm.TIMEOUT:03X} 000000C8")
 

@@ -74,7 +74,7 @@ def offset_y_address(plane, row):
 FIELD_MASKS = {
     MODE: 0x1,
     SLICE: 0x7,
-    TIMEOUT: 0xFFF,
+    TIMEOUT: 0x1FF,
     ERR_MASK: 0xFF,
     WIN_PAIR: 0x0FFF0FFF,
     WIN_Y3: 0x0FFF0FFF,

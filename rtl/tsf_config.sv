@@ -28,7 +28,7 @@ module tsf_config
 
   // settings
   output logic [2:0]             slice_index,
-  output logic [11:0]            timeout,
+  output logic [8:0]             timeout,
   output logic [7:0]             err_mask,
   output logic [9:0]             caps_fast,
   output logic [9:0]             caps_slow,
@@ -128,7 +128,7 @@ module tsf_config
         WORD_MODE: read_value[0] = mode_register;
         WORD_STATUS: read_value[1:0] = {switch_window, mode_slow};
         WORD_SLICE: read_value[2:0] = slice_index;
-        WORD_TIMEOUT: read_value[11:0] = timeout;
+        WORD_TIMEOUT: read_value[8:0] = timeout;
         WORD_ERR_MASK: read_value[7:0] = err_mask;
         WORD_ERR_STATUS: read_value[7:0] = err_status;
         WORD_WIN_PAIR: read_value = {4'd0, win_pair_y, 4'd0, win_pair_x};
@@ -185,7 +185,7 @@ module tsf_config
     end else if (take_write) begin
       case (reg_address)
         WORD_SLICE: slice_index <= reg_wdata[2:0];
-        WORD_TIMEOUT: timeout <= reg_wdata[11:0];
+        WORD_TIMEOUT: timeout <= reg_wdata[8:0];
         WORD_ERR_MASK: err_mask <= reg_wdata[7:0];
         WORD_CAPS_FAST: caps_fast <= {reg_wdata[12:8], reg_wdata[4:0]};
         WORD_CAPS_SLOW: caps_slow <= {reg_wdata[12:8], reg_wdata[4:0]};

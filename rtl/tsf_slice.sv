@@ -67,7 +67,7 @@ module tsf_slice
   logic reg_error;
 
   logic [2:0] slice_index;
-  logic [11:0] timeout;
+  logic [8:0] timeout;
   logic [7:0] err_mask;
   logic [9:0] caps_fast;
   logic [9:0] caps_slow;
@@ -725,7 +725,7 @@ module tsf_slice
     .clk             (core_clk),
     .reset           (core_reset),
     .slice_index     (slice_index),
-    .timeout         (timeout),
+    .timeout         ({3'b000, timeout}),
     .caps_fast       (caps_fast),
     .caps_slow       (caps_slow),
     .mode_slow       (mode_slow),
