@@ -1,0 +1,183 @@
+# Floorplan of tsf_slice
+source flow/read_libraries.tcl
+source flow/scan_rules.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design tsf_slice
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_WIDTH_TO_HEIGHT)
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set channel $::env(MACRO_CHANNEL)
+set halo $::env(MACRO_HALO)
+set mouth $::env(CHANNEL_MOUTH)
+
+# Cell area with scan flops
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![scan_exempt $inst]} {
+        set twin_master [$db findMaster $twin]
+        set scan_area [expr {$scan_area + double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu - $area}]
+    }
+}
+
+# Outline
+foreach library [$db getLibs] {
+    set found [$library findSite CoreSite]
+    if {$found ne "NULL"} {
+        set site $found
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set height [expr {sqrt($core_area / $aspect)}]
+set rows [expr {int(round($height / $row_height))}]
+set sites [expr {int(round($height * $aspect / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set die_right [expr {$core_right + $margin_x}]
+set die_top [expr {$core_top + $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_right $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Macro rows
+proc macro {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\/ /} [$inst getName]]
+        if {[[$inst getMaster] isBlock] && ($name eq $prefix || [string match $prefix/* $name])} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros under $prefix"
+    }
+    return [lindex $found 0]
+}
+
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc size_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc on_site {x} {
+    upvar site_width site_width core_left core_left
+    expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}
+}
+
+lassign [size_of [macro u_buffer_y1]] buffer_width buffer_height
+set row_x $core_left
+set channels {}
+foreach plane {1 2 3} {
+    place_at [macro u_buffer_y$plane] $row_x [expr {$core_top - $buffer_height}] R0
+    place_at [macro u_buffer_x$plane] $row_x $core_bottom MX
+    set row_x [expr {$row_x + $buffer_width}]
+    if {$plane < 3} {
+        lappend channels $row_x
+        set row_x [on_site [expr {$row_x + $channel}]]
+    }
+}
+set row_end $row_x
+
+set band_bottom [expr {$core_bottom + $buffer_height}]
+set band_top [expr {$core_top - $buffer_height}]
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+
+# Output buffers back to back at the east end of the band
+lassign [size_of [macro u_output/u_ram_high]] output_width output_height
+set output_x [expr {$core_right - $output_width}]
+place_at [macro u_output/u_ram_high] $output_x [expr {$band_middle + $halo}] MX
+place_at [macro u_output/u_ram_low] $output_x [expr {$band_middle - $halo - $output_height}] R0
+
+# Keep-outs
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Channels stay free for buffers and routes, so the placer is kept out of them and their mouths.
+foreach left $channels {
+    set right [on_site [expr {$left + $channel}]]
+    create_blockage -soft -region [list $left [expr {$band_top - $mouth}] $right $core_top]
+    create_blockage -soft -region [list $left $core_bottom $right [expr {$band_bottom + $mouth}]]
+}
+
+# Pins
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_full_name $port }
+}
+
+proc bits {name high low} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+
+set lane_top [expr {$band_top - $halo}]
+set lane_bottom [expr {$band_bottom + $halo}]
+set band_share [expr {($lane_top - $lane_bottom) / 7.0}]
+set slot 0
+foreach group {hit_y1_* hit_y2_* hit_y3_* {clk_bx3 clk_bx2 rst_n} hit_x1_* hit_x2_* hit_x3_*} {
+    set high [expr {$lane_top - $slot * $band_share}]
+    set low [expr {$high - $band_share}]
+    set_io_pin_constraint -pin_names [port_names $group] -region left:$low-$high
+    incr slot
+}
+
+set output_top [expr {$band_middle + $halo + $output_height + $halo}]
+set output_bottom [expr {$band_middle - $halo - $output_height - $halo}]
+set_io_pin_constraint -pin_names [concat [bits seg_data 63 32] seg_valid] -region right:$output_top-$lane_top
+set_io_pin_constraint -pin_names [concat [bits seg_data 31 0] [port_names err_flags*]] -region right:$lane_bottom-$output_bottom
+
+set free_left [expr {$row_end + $halo}]
+set_io_pin_constraint -pin_names [port_names {pclk presetn apb_*}] -region top:$free_left-$core_right
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:$free_left-$core_right
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# Figures
+set report [open $::env(REPORTS_DIR)/floorplan.rpt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "scan_growth_um2 %.1f" $scan_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $report [format "die_um %.2f x %.2f" $die_right $die_top]
+puts $report [format "utilization_with_scan %.4f" [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
