@@ -418,7 +418,8 @@ clock in use. The window closes 16 ``core_clk`` cycles after the core sees the n
 The hit senders move to the new clock on their own schedule, which must lie inside the window. Words offered while
 ``core_clk`` is stopped are not sampled. Every event that has a packet open at any edge of the window, or accepts a
 header in it, up to edge C + 2, carries the protocol error flag (flag 7) with its results, because words may have been lost or sampled
-twice. A packet counts as open from its header's edge through its trailer's edge. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
+twice. An accepted packet counts as open from its header's edge through its trailer's edge; a rejected packet marks
+nothing. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
 C + 72 with correct records.
 
 Resets
@@ -437,6 +438,9 @@ does nothing and reads 0. A transfer already waiting for the core when ``rst_n``
 falls completes the same way, with ``apb_slverr``. The core ignores a request that was raised before its reset ended,
 until the request has gone away. The first transfer whose setup phase follows the release on the APB side completes
 normally; one that starts before it may still end with ``apb_slverr``.
+
+A reset taken during a mode switch, while ``core_clk`` is stopped, acts as any other ``rst_n``: the clock mux returns to
+the fast clock, and the core's synchronous reset takes effect on its first edges.
 
 ``presetn`` resets the APB side alone: ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 from the first ``pclk``
 edge after it falls until it is released, an open

@@ -300,7 +300,8 @@ class Outputs:
 # "end" line. apb lines are accesses whose effect must land within APB_WINDOW edges of their edge, access lines are
 # accesses free of that bound, at lines are resets during the phase, and action lines are steps between phases. In a
 # loose phase, mark lines are the edges where the senders may stop once the switch window has closed, allow lines the
-# events whose records may appear, and expect lines the exact records of an event closed before the switch.
+# events whose records may appear, expect lines the exact records of an event, and eflags lines the exact err_flags
+# that leave with an event's first record.
 
 class Phase:
     def __init__(self, kind="exact", options=()):
@@ -315,6 +316,7 @@ class Phase:
         self.marks = []
         self.allowed = set()
         self.expected = {}
+        self.event_flags = {}
         self.ignored_edges = set()
         self.reset_core = None
         self.extra_end = 0
@@ -583,6 +585,8 @@ class Run:
         for number, records in phase.expected.items():
             for data in records:
                 lines.append(f"expect {number:02X} {data:016X}")
+        for number, value in sorted(phase.event_flags.items()):
+            lines.append(f"eflags {number:02X} {value:02X}")
         for edge, text in phase.apb:
             keyword, rest = text.split(" ", 1)
             lines.append(f"{keyword} {edge} {rest}")
@@ -673,6 +677,83 @@ def switch_stream(run, layout, first_slot, count, slow_after, switch_edge):
     return phase
 
 
+def switch_marks(run, layout, first_slot, storm_plane, late_plane, slow_after, op_edge=60, late_edge=170):
+    """A switch across which each plane but one keeps one event's packet open, and one event waits with none open.
+
+    Event k of the first five has only plane k's packet open across the window and must carry flag 7. The last
+    event has every packet but the late plane's done before the window, so it must not, although the storm plane
+    keeps offering it second packets (rejected headers) all through the window.
+    """
+    rng = run.rng
+    phase = Phase("loose")
+    open_planes = [plane for plane in range(PLANES) if plane != storm_plane]
+    numbers = [event_number(first_slot + index) for index in range(len(open_planes) + 1)]
+    waiting = numbers[-1]
+    contents = {}
+    for number in numbers:
+        contents[number] = event_clusters(layout, [track_points(layout, "inner")], 3, cluster_limit=tm.ARRAY_DEPTH)
+
+    # packets before the window; each plane's open packet comes last
+    cursor = [2] * PLANES
+    rest = {}
+    for plane in range(PLANES):
+        for number, open_plane in zip(numbers, open_planes + [None]):
+            payload = hit_words(number, contents[number][plane], rng)
+            if number == waiting and plane == late_plane:
+                rest[plane] = rest.get(plane, []) + [header(number)] + payload + [trailer(number)]
+            elif plane == open_plane:
+                continue
+            else:
+                cursor[plane] = phase.packet(plane, cursor[plane], number, payload) + 1
+        if plane in open_planes:
+            number = numbers[open_planes.index(plane)]
+            payload = hit_words(number, contents[number][plane], rng)
+            cursor[plane] = phase.packet(plane, cursor[plane], number, payload[:1], ending=False) + 1
+            rest[plane] = payload[1:] + [trailer(number)] + rest.get(plane, [])
+    if max(cursor) > op_edge - 5:
+        raise RuntimeError("switch: packets before the window run too long")
+
+    # second packets of the storm plane from before the window opens until after it has closed
+    for edge in range(op_edge - 15, late_edge - 20):
+        data = header(waiting) if (edge - op_edge) % 2 == 0 else trailer(waiting)
+        phase.word(edge, storm_plane, data)
+    if (late_edge - 21 - op_edge) % 2 == 0:
+        raise RuntimeError("switch: the storm must end with a trailer")
+
+    # the rest after the window
+    for plane, words in rest.items():
+        for offset, data in enumerate(words):
+            phase.word(late_edge + offset, plane, data)
+
+    # Expected results do not depend on where the window lies, as long as it covers the quiet stretch.
+    results = []
+    for window in ((op_edge + 5, op_edge + 35, op_edge + 10), (op_edge + 12, op_edge + 70, op_edge + 25)):
+        model = tm.SliceModel()
+        for address, data in run.log:
+            if address != tm.MODE:
+                model.write(address, data)
+        model.write(tm.MODE, int(run.slow))
+        for edge in sorted(phase.words):
+            for plane, data in sorted(phase.words[edge].items()):
+                model.word(edge, plane, data)
+        model.switch_window(window[0], window[1])
+        model.set_mode(window[2], slow_after)
+        model.run(late_edge + 1000)
+        results.append({event["event"]: (event["records"], event["flags"]) for event in model.events})
+    if results[0] != results[1]:
+        raise RuntimeError("switch: the expected results depend on the window's edges")
+    for number in numbers:
+        records, flags = results[0][number]
+        wanted = tm.PROTOCOL_ERROR if number != waiting else 0
+        if not records or flags != wanted:
+            raise RuntimeError(f"switch: event {number:02X} has {len(records)} records and flags {flags:02X}")
+        phase.allowed.add(number)
+        phase.expected[number] = records
+        phase.event_flags[number] = flags & ~run.mask & 0xFF
+    phase.op(op_edge, f"switch {tm.MODE:03X} {int(slow_after):08X}")
+    return phase
+
+
 def run_switch():
     run = Run("switch", 3, "Mode switches fast to slow and back while hits flow")
     geometry = Geometry.regular()
@@ -709,6 +790,18 @@ def run_switch():
     sustained(run, phase, layout, 6, 2, 24, 16, first_slot=24)
     phase.read(phase.last_word_edge() + 100, tm.STATUS, 0)
     run.exact(phase)
+
+    # The slots are chosen so that no last-closed mark of the earlier phases is still set.
+    run.comment("switch to slow with one packet open per event across the window, and rejected headers of y3 in it")
+    run.config(tm.TIMEOUT, 250)
+    run.loose(switch_marks(run, layout, 8, Y3, X2, True))
+    run.slow = True
+    run.log.append((tm.MODE, 1))
+
+    run.comment("switch back to fast likewise, with rejected headers of x1")
+    run.loose(switch_marks(run, layout, 23, X1, Y2, False))
+    run.slow = False
+    run.log.append((tm.MODE, 0))
     return run
 
 
@@ -771,7 +864,11 @@ def run_reset_core():
             cut += 1
         phase.reset_core = (cut, 60)
         phase.steps.append((cut, "reset_core 60"))
-        phase.op(cut - 3, f"readerr {tm.TIMEOUT:03X}", fixed=True)
+        # a transfer waiting for the core when rst_n falls: a read in fast mode, a write in slow mode
+        if slow:
+            phase.op(cut - 3, f"writeerr {tm.SLICE:03X} 00000002", fixed=True)
+        else:
+            phase.op(cut - 3, f"readerr {tm.TIMEOUT:03X}", fixed=True)
         phase.op(cut + 10, f"readerr1 {tm.ID:03X}", fixed=True)
         phase.op(cut + 30, f"writeerr1 {tm.TIMEOUT:03X} 00000020", fixed=True)
         run.exact(phase)
@@ -780,6 +877,36 @@ def run_reset_core():
         run.comment("first edges after the release, with reset values")
         phase = Phase("exact")
         after_core_reset(phase, slow)
+        run.exact(phase)
+
+    # The pulse ends before the APB side withdraws the waiting write, so the core sees the request still high
+    # after its own release and must leave it alone until it has gone low.
+    run.comment("rst_n for one edge while a write waits for the core")
+    run.setup(geometry, timeout=100)
+    phase = Phase("exact")
+    sustained(run, phase, layout, 3, 2, 24, 16, first_slot=0)
+    cut = phase.last_word_edge() + 140
+    phase.reset_core = (cut, 1)
+    phase.steps.append((cut, "reset_core 1"))
+    phase.op(cut - 2, f"writeerr {tm.TIMEOUT:03X} 00000020", fixed=True)
+    run.exact(phase)
+    run.core_reset()
+    phase = Phase("exact")
+    after_core_reset(phase, False)
+    run.exact(phase)
+
+    # rst_n falls while a switch to slow mode is under way, at one edge after another across the stretch in which
+    # the clock mux holds core_clk stopped; the slice must come out of each reset in fast mode
+    for delay in range(4, 24):
+        run.comment(f"rst_n {delay} edges after a MODE write to slow")
+        phase = Phase("exact")
+        phase.op(2, f"writeany {tm.MODE:03X} 00000001", fixed=True)
+        phase.reset_core = (2 + delay, 40)
+        phase.steps.append((2 + delay, "reset_core 40"))
+        run.exact(phase)
+        run.core_reset()
+        phase = Phase("exact")
+        after_core_reset(phase, delay % 2 == 0)
         run.exact(phase)
     return run
 
@@ -922,6 +1049,26 @@ def run_errors():
         phase.packet(plane, edge + 260, number, hit_words(number, clusters[plane], rng))
     phase.read_status(edge + 400)
     run.exact(phase)
+
+    # Late packets in every slot, with every bit of the slice index high and then low. A plane sends its packet
+    # again two, three and eighteen edges after the close: the first still finds the event open (rule 4), the
+    # next finds it closed, the last finds the slot free and marked as last closed (rule 3).
+    for index in (7, 0):
+        run.comment(f"a late packet in every slot with slice index {index}")
+        run.config(tm.SLICE, index)
+        phase = Phase("exact")
+        for slot in range(32):
+            number = event_number(slot, index)
+            start = 2 + 30 * slot
+            clusters = event_clusters(layout, [track_points(layout, "inner")], 1, largest_cluster=1)
+            for plane in range(PLANES):
+                phase.packet(plane, start, number, hit_words(number, clusters[plane], rng))
+            delay = (4, 5, 20)[slot % 3]
+            phase.packet(slot % PLANES, start + delay, number, [])
+        model = run.exact(phase)
+        late = [edge for edge, value in model.flags if value & tm.SLOT_OVERRUN]
+        if len(late) != 21 or any(event["C"] != event["T"] for event in model.events):
+            raise RuntimeError(f"errors: {len(late)} late packets flagged with slice index {index}")
     return run
 
 
@@ -932,12 +1079,15 @@ def run_timeouts():
     rng = run.rng
     run.setup(geometry, timeout=90)
 
-    run.comment("sustained traffic with a missing plane, a late plane and a long pause")
+    # Event 9 closes by its timeout while y2 is still sending: four hits arrive while it is closed and four more
+    # and the trailer after its slot is freed. Its slot's next event, 32 events later, must close by its own
+    # trailers.
+    run.comment("sustained traffic with a missing plane, a late plane and a long pause, then a full turn of slots")
     phase = Phase("exact")
-    for index in range(16):
+    for index in range(48):
         number = event_number(index)
         tracks = [track_points(layout, "inner") for _ in range(rng.randint(2, 4))]
-        clusters = event_clusters(layout, tracks, 16, cluster_limit=tm.ARRAY_DEPTH)
+        clusters = event_clusters(layout, tracks, 16 if index < 16 else 8, cluster_limit=tm.ARRAY_DEPTH)
         start = 2 + 24 * index
         for plane in range(PLANES):
             payload = hit_words(number, clusters[plane], rng)
@@ -948,14 +1098,23 @@ def run_timeouts():
                 continue
             if index == 9 and plane == Y2:
                 phase.packet(plane, start, number, payload[:8], ending=False)
-                for offset, data in enumerate(payload[8:] + [trailer(number)]):
+                for offset, data in enumerate(payload[8:12]):
                     phase.word(start + 95 + offset, plane, data)
+                for offset, data in enumerate(payload[12:] + [trailer(number)]):
+                    phase.word(start + 112 + offset, plane, data)
                 continue
             if index in (10, 11, 12, 13) and plane == Y2:
                 continue
             phase.packet(plane, start, number, payload, span=24, rng=rng)
     phase.read_status(phase.last_word_edge() + 300)
-    run.exact(phase)
+    model = run.exact(phase)
+    late, again = (event for event in model.events if event["slot"] == 9)
+    latest_free = late["G"] + tm.HIT_LIMIT + 1
+    if not (late["flags"] & tm.TIMEOUT_CLOSE and late["C"] + 3 <= 2 + 24 * 9 + 95 and 2 + 24 * 9 + 112 > latest_free):
+        raise RuntimeError("timeouts: event 9's last words do not straddle its close and its slot's release")
+    if again["flags"] or again["T"] != max(edge for edge, words in phase.words.items()
+                                          if any(data == trailer(again["event"]) for data in words.values())):
+        raise RuntimeError("timeouts: the next event of slot 9 did not close by its trailers")
 
     run.comment("TIMEOUT 0 acts as 1")
     run.config(tm.TIMEOUT, 0)
@@ -977,10 +1136,44 @@ def run_timeouts():
         for plane in range(PLANES):
             phase.packet(plane, 2 + 4 * index, number, hit_words(number, clusters[plane], rng))
     sustained(run, phase, layout, 4, 300, 24, 16, first_slot=1)
+
+    # a second burst, whose overflow discards slots of another group
+    for index, slot in enumerate([5, 6, 7, 8, 9, 10, 12, 13, 14, 15, 16, 17, 11, 18]):
+        number = event_number(slot)
+        tracks = [track_points(layout, "inner")]
+        clusters = event_clusters(layout, tracks, 2, cluster_limit=tm.ARRAY_DEPTH)
+        for plane in range(PLANES):
+            phase.packet(plane, 500 + 4 * index, number, hit_words(number, clusters[plane], rng))
     phase.read_status(phase.last_word_edge() + 200)
     model = run.exact(phase)
-    if not any(event["discarded"] for event in model.events):
-        raise RuntimeError("timeouts: the close queue never overflowed")
+    discarded = sorted(event["slot"] for event in model.events if event["discarded"])
+    if 11 not in discarded or len(discarded) < 6:
+        raise RuntimeError(f"timeouts: the close queue overflow discarded slots {discarded}")
+
+    # Six events of one plane each time out at the edge at which two full events take their last trailers, so
+    # all eight slots of a group complete at one edge. They enter the queue by slot, and the two full events,
+    # whose records would meet, close 24 cycles apart.
+    run.comment("eight completions at one edge: six timeouts and two last trailers")
+    phase = Phase("exact")
+    for plane in range(PLANES):
+        number = event_number(24 + plane)
+        phase.packet(plane, 2, number, [hit_word(number, 4, plane, 20 * plane, 7)])
+    deadline = 2 + 250
+    for slot, last_plane in ((30, Y1), (31, Y2)):
+        number = event_number(slot)
+        tracks = [track_points(layout, "inner") for _ in range(4)]
+        clusters = event_clusters(layout, tracks, 8, cluster_limit=tm.ARRAY_DEPTH)
+        for plane in range(PLANES):
+            payload = hit_words(number, clusters[plane], rng)
+            if plane == last_plane:
+                phase.packet(plane, deadline - len(payload) - 1, number, payload)
+            else:
+                phase.packet(plane, 150 + 30 * (slot - 30), number, payload)
+    model = run.exact(phase)
+    together = [event for event in model.events if event["T"] == deadline]
+    if [event["slot"] for event in together] != list(range(24, 32)) or any(
+            len(event["records"]) < 2 for event in together[6:]):
+        raise RuntimeError("timeouts: the group of eight did not complete at one edge")
     return run
 
 
@@ -1051,6 +1244,67 @@ def run_limits():
     model = run.exact(phase)
     if not any(event["flags"] & tm.SEARCH_TRUNCATED and event["B"] < 16 for event in model.events):
         raise RuntimeError("limits: the deadline never cut a slow search")
+
+    # Chip column 15 and chip row 15 of every plane move to x 3800 and y 2100 and up, so that seeds and records
+    # carry the high coordinate bits.
+    run.comment("fast: sixteen seeds with tracks only on the last three, at high coordinates, in both banks")
+    run.mode(False)
+    high = Geometry([row[:] for row in geometry.offset_x], [row[:] for row in geometry.offset_y])
+    for plane in range(PLANES):
+        high.offset_x[plane][15] = 3800 + SHIFT_X[plane]
+        high.offset_y[plane][15] = 2100 + SHIFT_Y[plane]
+    for address, data in high.writes([15], [15]):
+        run.config(address, data)
+    far = Layout(high, rng, [15], [15])
+    near = Layout(high, rng, range(15), range(15))
+    phase = Phase("exact", ["latency"])
+    start = 2
+    for slot in (0, 1):
+        number = event_number(slot)
+        tracks = [track_points(far, None, seed_box=(low, low + 10, 2105, 2110)) for low in (3840, 3885, 3928)]
+        clusters = [[] for _ in range(PLANES)]
+        while len(clusters[Y1]) < 13:
+            x = rng.randint(INNER_X[0] + 5, INNER_X[1] - 5)
+            y = rng.randint(INNER_Y[0] + 2, INNER_Y[1] - 2)
+            cluster = near.place(Y1, x, y, 1)
+            if cluster is not None and not any(cluster.joins(other) or other.joins(cluster)
+                                               for other in clusters[Y1]):
+                clusters[Y1].append(cluster)
+        for points in tracks:
+            for plane, (x, y) in points.items():
+                cluster = far.place(plane, x, y, 1)
+                if cluster is not None:
+                    clusters[plane].append(cluster)
+        if len(clusters[Y1]) != 16:
+            raise RuntimeError("limits: a high seed fell off its chip")
+        phase.event(start, number, clusters, rng)
+        start += 60
+
+    # A long search followed closely by a small event, whose bank completes while the search still runs.
+    run.comment("fast: a 24-cycle search, and a small event whose bank is loaded before it ends")
+    number = event_number(2)
+    clusters = [[] for _ in range(PLANES)]
+    points = track_points(near, "inner")
+    base_x, base_y = points[Y1]
+    for offset in (0, 3, 6):
+        clusters[Y1].append(near.place(Y1, base_x + offset, base_y, 1))
+    for offset in range(8):
+        clusters[Y2].append(near.place(Y2, base_x - 9 + 3 * offset, base_y, 1))
+    for plane in (Y3, X1, X2, X3):
+        clusters[plane].append(near.place(plane, *points[plane], 1))
+    if any(cluster is None for plane in clusters for cluster in plane):
+        raise RuntimeError("limits: the long search does not fit its chips")
+    phase.event(start, number, clusters, rng)
+    number = event_number(3)
+    clusters = event_clusters(near, [track_points(near, "inner")], 1, largest_cluster=1)
+    phase.event(start + 24, number, clusters, rng)
+    model = run.exact(phase)
+    for event in model.events:
+        if event["slot"] in (0, 1) and (event["N"] != 19 or len(event["records"]) < 3):
+            raise RuntimeError(f"limits: event {event['event']:02X} searched {event['N']} cycles")
+    long_search, small = (event for event in model.events if event["slot"] in (2, 3))
+    if long_search["N"] != 24 or small["G"] + 8 >= long_search["S"] + long_search["N"]:
+        raise RuntimeError("limits: the small event's bank is not complete before the long search ends")
     return run
 
 

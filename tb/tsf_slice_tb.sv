@@ -175,6 +175,7 @@ module tsf_slice_tb;
   typedef logic [63:0] record_list_t [$];
   record_list_t loose_expected [int];
   record_list_t loose_seen [int];
+  logic [7:0] loose_event_flags [int];
   event_line_t model_events [$];
   int reset_core_edge;
   int reset_core_hold;
@@ -502,9 +503,15 @@ module tsf_slice_tb;
     checks++;
     check_scan_out();
     if (seg_valid === 1'b1) begin
+      int number;
+      number = int'(seg_data[63:56]);
       loose_records++;
-      loose_seen[int'(seg_data[63:56])].push_back(seg_data);
-      if (!allowed_event.exists(int'(seg_data[63:56])))
+      // The event flags leave with the first record, at C + 72.
+      if (loose_event_flags.exists(number) && !loose_seen.exists(number) && err_flags !== loose_event_flags[number])
+        fail($sformatf("phase %0d edge %0d: event %h left its first record with err_flags %h, expected %h",
+                       phase_number, at_edge, number, err_flags, loose_event_flags[number]));
+      loose_seen[number].push_back(seg_data);
+      if (!allowed_event.exists(number))
         fail($sformatf("phase %0d edge %0d: record %h of an event that was never sent", phase_number, at_edge,
                        seg_data));
     end else if (seg_valid !== 1'b0 || seg_data !== 64'h0) begin
@@ -624,10 +631,15 @@ module tsf_slice_tb;
     checks++;
     if (!window_closed)
       fail($sformatf("phase %0d: the switch window had not closed by the end of the traffic", phase_number));
+    foreach (loose_event_flags[number]) begin
+      checks++;
+      if (!loose_seen.exists(number))
+        fail($sformatf("phase %0d: event %h left no record to carry its flags", phase_number, number));
+    end
     foreach (loose_expected[number]) begin
       checks++;
       if (!loose_seen.exists(number) || loose_seen[number] != loose_expected[number])
-        fail($sformatf("phase %0d: event %h closed before the mode switch left %0d records, expected %0d", phase_number,
+        fail($sformatf("phase %0d: event %h left %0d records, or other records than the %0d expected", phase_number,
                        number, loose_seen.exists(number) ? loose_seen[number].size() : 0,
                        loose_expected[number].size()));
     end
@@ -775,6 +787,7 @@ module tsf_slice_tb;
     model_events.delete();
     loose_expected.delete();
     loose_seen.delete();
+    loose_event_flags.delete();
     reset_core_edge = -1;
     reset_core_hold = 0;
     reset_apb_edge = -1;
@@ -940,6 +953,11 @@ module tsf_slice_tb;
             fail($sformatf("cannot read '%s'", line));
           else
             loose_expected[int'(hex_of(tokens[1]))].push_back(hex_of(tokens[2]));
+        "eflags":
+          if (size != 3)
+            fail($sformatf("cannot read '%s'", line));
+          else
+            loose_event_flags[int'(hex_of(tokens[1]))] = hex_of(tokens[2]);
         "apb", "access":
           if (size < 4 || size > 6) begin
             fail($sformatf("cannot read '%s'", line));
