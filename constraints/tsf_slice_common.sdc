@@ -11,9 +11,12 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 create_generated_clock -name core_clk -source [get_ports $core_master] -master_clock $core_master \
     -divide_by 1 -combinational [get_pins u_clock_mux/u_root_or/X]
 
+set core_root_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_mux/u_root_or/X]] -filter "direction == input"]
+
 # The three gated sources meet at the same pin, so only core_clk continues into the core tree, and
-# only the mode's own clock passes the APB clock select.
-set_sense -type clock -stop_propagation -clocks [get_clocks {clk_bx3 clk_bx2 scan_clk}] [get_pins u_clock_mux/u_root_or/X]
+# only the mode's own clock passes the APB clock select. The sources stop at the loads of the root
+# net, not at the root pin itself, because a stop there also cuts core_clk's source latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks {clk_bx3 clk_bx2 scan_clk}] $core_root_loads
 set_sense -type clock -stop_propagation -clocks [get_clocks $apb_unselected_clock] [get_pins u_apb/u_clock_select/u_cell/X]
 
 # Uncertainty
@@ -63,6 +66,14 @@ set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_en scan_in* test_mod
 set_input_delay {*}$scan_outside -min 0.2 [get_ports {scan_en scan_in* test_mode}]
 set_output_delay {*}$scan_outside -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
+
+# Outside shift the scan enable leaves the scan data inputs unselected and nobody samples the
+# scan outputs, so the chain ends only cross between the scan clock and the functional clocks.
+# Each is bounded by one scan clock period there.
+if {$scan_enable_value == 0} {
+    set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
+}
 
 # Resets
 # rst_n and presetn are asserted asynchronously and released through synchronizers, so each is

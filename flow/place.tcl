@@ -14,7 +14,9 @@ set_dont_use {
     sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
-global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
+# The register read and offset select multiplexers form dense clouds of AOI cells; routability
+# mode spreads them where the first routes crowd.
+global_placement -timing_driven -routability_driven -virtual_cts -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 buffer_ports

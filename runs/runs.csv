@@ -1,3 +1,10 @@
 run,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2),note
 synth-01,781484d,synthesis,-1.47,-244.1,,,,2093463,ARRAY_DEPTH 10; 59595 cells; ideal clocks before repair
 synth-02,781484d,synthesis,,,,,,2051739,ARRAY_DEPTH 8; 57324 cells
+cts-01a,6e24086+,clock tree (trial route),0.62,0.0,-1.24,,0,,builder's own tree from the mux at x=1690 um; spread 0.70 ns; before repair
+cts-01b,6e24086+,clock tree,0.633,0.0,0.050,,,2308560,mux at the pins; trunk to the centre; gates of four; spread 0.35 ns; insertion 2.25 ns
+cts-02,6e24086+,clock tree,0.795,0.0,0.051,,,,memories on a branch of their own; lead 0.27 ns; spread 0.52 ns; insertion 2.57 ns
+route-01,6e24086+,detailed route,0.768,0.0,0.051,4 edges over reserve,0,2310177,reserves 0.5/0.4/0.15; antennas 0
+route-02,6e24086+,detailed route,0.754,0.0,0.027,0,0,2316676,reserves 0.4/0.35/0.05; routability placement; gates of three; port buffers
+signoff-01,6e24086+,sign-off timing,0.766,0.0,0.057,,,,slack pass; electrical (rst_n) and clock slew (165 ps typical) failed
+signoff-02,6e24086+,sign-off timing,0.649,0.0,0.063,,,,slack electrical clocks sdc constrained exceptions pass
