@@ -15,11 +15,12 @@ help:
 	@echo "make ci              landing checks (model, bench and mutants, flow to placement, equivalence, early sign-off, floorplan)"
 	@echo "make model-test      tests of the reference model"
 	@echo "make vectors         regenerate tests/cases/*.vec from the reference model"
-	@echo "make function        sign-off of lock, design, bench and mutants"
+	@echo "make function        sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth floorplan scan pdn place    layout stages, each saved under build/flow"
-	@echo "make eqcheck-place   placed netlist against the RTL"
+	@echo "make equivalence-place placed netlist against the RTL"
 	@echo "make early           sign-off's early check of the placed design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
+	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
 	$(PYTHON) scripts/run_ci.py
@@ -33,7 +34,7 @@ vectors:
 
 # Sign-off groups
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 early: $(PLACED_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
@@ -41,3 +42,35 @@ early: $(PLACED_DB)
 # Own checks
 check-floorplan: $(PLACED_DB)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk $(PLACED_DEF)
+
+# Netlists and layouts that the own checks read; move each to the final stage once it exists
+SWITCH_NETLIST ?= $(SYNTH_NETLIST)
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_STAGE ?= $(STITCHED_DB)
+SCAN_NETLIST ?= $(STITCHED_NETLIST)
+CLOCK_TREE_STAGE ?= $(FLOW_DIR)/7_clock_tree.odb
+CLOCK_TREE_DEF ?= $(FLOW_DIR)/7_clock_tree.def
+CLOCK_TREE_SPEF ?=
+
+OWN_CHECKS := mode-switch reset-x scan-shift clock-tree utilization unpadded-path
+.PHONY: checks $(OWN_CHECKS)
+
+checks: $(OWN_CHECKS)
+
+mode-switch: $(SWITCH_NETLIST)
+	$(PYTHON) scripts/check_mode_switch.py $(SWITCH_NETLIST)
+
+reset-x: $(RESET_NETLIST)
+	$(PYTHON) scripts/check_reset_x.py --netlist $(RESET_NETLIST)
+
+scan-shift: $(SCAN_STAGE)
+	$(PYTHON) scripts/check_scan_shift.py $(SCAN_NETLIST)
+
+clock-tree: $(CLOCK_TREE_STAGE)
+	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_TREE_DEF) --threads $(CHECK_THREADS) $(if $(CLOCK_TREE_SPEF),--spef $(CLOCK_TREE_SPEF))
+
+utilization: $(PLACED_DB)
+	$(PYTHON) scripts/check_utilization.py $(PLACED_DEF)
+
+unpadded-path:
+	$(PYTHON) scripts/check_unpadded_path.py

@@ -75,7 +75,7 @@ Ports
      - out
      - south
      - scan_clk
-     - scan chain outputs (0 in functional mode until the chains are stitched)
+     - scan chain outputs; 0 while ``test_mode`` is low
 
 Planes are numbered 0 to 5 in the order y1, y2, y3, x1, x2, x3 wherever a register or a field needs a plane index.
 
@@ -483,4 +483,5 @@ Scan
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) ``core_clk`` and the APB logic's clock are both ``scan_clk``. Sixteen
 chains run from ``scan_in[i]`` to ``scan_out[i]``. The clock mux and the reset synchronizers are not scanned. The memories
-are disabled while ``scan_en`` is high. In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is 0.
+are disabled while ``scan_en`` is high. In functional use ``test_mode`` and ``scan_en`` are 0, and each ``scan_out`` bit is held at 0 by a gate with
+``test_mode`` after its chain's last register.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow settings to the floorplan and scan targets of the specification."""
+"""Holds a placed DEF and the flow settings to the floorplan and scan targets of the specification, and with
+--chains a stitched DEF to the scan chains."""
 
 import argparse
 import fnmatch
@@ -32,7 +33,7 @@ def read_settings(path):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
-        match = re.fullmatch(r"([A-Z_]+)\s*[:?]?=\s*(.*)", line)
+        match = re.fullmatch(r"([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*)", line)
         if not match:
             raise Unreadable(f"{path}:{number}: {line}")
         settings[match.group(1)] = match.group(2).strip()
@@ -157,7 +158,7 @@ def source(net, layout, ends, outputs):
     return "?", inversions
 
 
-def check(layout, cells, settings):
+def check(layout, cells, settings, chains=False):
     misses = []
     core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
             max(r[2] for r in layout["rows"]), max(r[3] for r in layout["rows"]))
@@ -297,6 +298,96 @@ def check(layout, cells, settings):
                 misses.append(f"scan: {name} is a plain {master}")
     if scan_count == 0:
         misses.append("scan: no scan flops")
+    chain_count = int(settings.get("SCAN_CHAINS", "0"))
+    if chains and chain_count:
+        misses += check_chains(layout, outputs, ends, chain_count)
+    return misses
+
+
+def clock_root(name, layout, ends, outputs):
+    """The cell that a register's clock comes from, back through buffers, inverters and clock gates."""
+    net = ends.get((name, "CLK"))
+    for _ in range(64):
+        drivers = [(inst, pin) for inst, pin in layout["nets"].get(net, [])
+                   if inst != "PIN" and pin in outputs[layout["cells"][inst][0]]]
+        if len(drivers) != 1:
+            return "?"
+        inst = drivers[0][0]
+        master = layout["cells"][inst][0]
+        if re.fullmatch(r"sg13g2_(buf|inv)_\d+", master):
+            net = ends.get((inst, "A"))
+        elif re.fullmatch(r"sg13g2_s?lgcp_\d+", master):
+            net = ends.get((inst, "CLK"))
+        else:
+            return inst
+    return "?"
+
+
+def scan_successors(net, layout, ends):
+    """Scan inputs and scan outputs that a net reaches through buffers, inverters and delay cells, each
+    with the count of inversions on the way."""
+    found = []
+    pending = [(net, 0)]
+    for _ in range(4096):
+        if not pending:
+            break
+        net, inversions = pending.pop()
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin, inversions))
+                continue
+            master = layout["cells"][inst][0]
+            if pin == "SCD" and re.fullmatch(r"sg13g2_sdfrbpq_\d", master):
+                found.append(("flop", inst, inversions))
+            elif pin == "A" and re.fullmatch(r"sg13g2_(buf_\d+|dlygate4sd\d_1)", master):
+                pending.append((ends.get((inst, "X")), inversions))
+            elif pin == "A" and re.fullmatch(r"sg13g2_inv_\d+", master):
+                pending.append((ends.get((inst, "Y")), inversions + 1))
+    return found
+
+
+def check_chains(layout, outputs, ends, count):
+    misses = []
+    flops = {name for name, (master, *_) in layout["cells"].items() if re.fullmatch(r"sg13g2_sdfrbpq_\d", master)}
+    visited = set()
+    lengths = {}
+    for index in range(count):
+        chain = []
+        step = scan_successors(ends.get(("PIN", f"scan_in[{index}]")), layout, ends)
+        while True:
+            if len(step) != 1:
+                misses.append(f"chain {index}: {len(step)} successors after {chain[-1] if chain else f'scan_in[{index}]'}")
+                break
+            kind, name, inversions = step[0]
+            if inversions % 2:
+                misses.append(f"chain {index}: inverted on the way to {name}")
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    misses.append(f"chain {index}: ends on {name}")
+                break
+            if name in visited:
+                misses.append(f"chain {index}: {name} is on a chain already")
+                break
+            visited.add(name)
+            chain.append(name)
+            step = scan_successors(ends.get((name, "Q")), layout, ends)
+        if not chain:
+            continue
+        roots = {clock_root(name, layout, ends, outputs) for name in chain}
+        if len(roots) != 1:
+            misses.append(f"chain {index}: registers of {len(roots)} clocks, {sorted(roots)}")
+        if fnmatch.fnmatchcase(chain[-1], "*/stage_first*"):
+            misses.append(f"chain {index}: ends on the synchronizer stage {chain[-1]}")
+        lengths[index] = (len(chain), next(iter(roots)))
+    if flops - visited:
+        misses.append(f"chains: {len(flops - visited)} scan flops on no chain, first {sorted(flops - visited)[0]}")
+    by_root = {}
+    for length, root in lengths.values():
+        by_root.setdefault(root, []).append(length)
+    for root, counts in by_root.items():
+        if max(counts) > 1.05 * min(counts) + 1:
+            misses.append(f"chains: lengths {min(counts)} to {max(counts)} on {root}")
     return misses
 
 
@@ -305,6 +396,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=root / "flow" / "settings.mk")
+    parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
     arguments = parser.parse_args()
     try:
         platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef"
@@ -317,7 +409,7 @@ def main():
             raise Unreadable(f"cells without LEF: {sorted(unknown)}")
         if not layout["rows"]:
             raise Unreadable("no rows")
-        misses = check(layout, cells, settings)
+        misses = check(layout, cells, settings, arguments.chains)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"floorplan check: cannot read: {error}")
         return 2

@@ -9,9 +9,13 @@ STEPS = [
     ("model", ["make", "model-test"]),
     ("function", ["make", "function"]),
     ("place", ["make", "place"]),
-    ("equivalence", ["make", "eqcheck-place"]),
+    ("equivalence", ["make", "equivalence-place"]),
     ("early", ["make", "early"]),
     ("floorplan", ["make", "check-floorplan"]),
+    ("utilization", ["make", "utilization"]),
+    ("mode switch", ["make", "mode-switch"]),
+    ("reset unknowns", ["make", "reset-x"]),
+    ("unpadded path", ["make", "unpadded-path"]),
 ]
 
 

@@ -27,7 +27,7 @@ frozen yet.
 | placed setup slack, func_slow / scan_shift | | +3.94 / +6.02 ns | `make place`, commit 22e5eea |
 | utilization at the floorplan | 52% | 52.0% with scan flops (53% placed) | `make floorplan`, `make place` |
 | cells | planned 64,000 (locked) | 57,390 synthesized, 65,449 placed | synthesis and placement, ARRAY_DEPTH 8 |
-| equivalence, placed netlist against RTL | equal | equal | `make eqcheck-place` |
+| equivalence, placed netlist against RTL | equal | equal | `make equivalence-place` |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / passed | sign-off `mutants`; open |
 | clock insertion / skew | 2.7 ns / 0.6 ns | no tree yet | open |
 | static IR drop | 3% | not run | open |
@@ -54,7 +54,7 @@ check of the placed design, and the floorplan check, and closes with a count of 
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make function` | sign-off of lock, design, bench and mutants |
 | `make synth floorplan scan pdn place` | layout stages, each saved under `build/flow` |
-| `make eqcheck-place` | placed netlist against the RTL |
+| `make equivalence-place` | placed netlist against the RTL |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 
