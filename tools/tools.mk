@@ -263,3 +263,11 @@ $(EQUIVALENCE_DIR)/route.pass: $(STAMPS)/equivalence-route.sha256
 	rm -f $@
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/route,$(FINAL_NETLIST),scan_out)
 	touch $@
+
+# Simulation for the project's own checks. scripts/check_run.py fills in {work} (a folder under
+# build/checks), {files} (a list of sources, one a line) and {top}, and adds plusargs at the end.
+# The simulator runs in four states with every register and memory unknown at the start;
+# -nospecify leaves the kit's cell models without delay.
+CHECK_THREADS ?= 4
+SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache {work}/cache -f {files} --top {top}
+export SIMULATE
