@@ -17,6 +17,10 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate\w*|dl[hl]\w*)_\d+")
 INVERTING = re.compile(r"sg13g2_inv_\d+")
 
+# The stitch gates each chain's last register with test_mode on its way to scan_out; in shift the
+# gate passes the chain, so the trace goes through it.
+OUTPUT_GATE = re.compile(r"scan_out_gate_\d+")
+
 
 def read_netlist(path):
     """Instances of a flat netlist as {name: (cell, {pin: net})}, and the loads of each net."""
@@ -58,7 +62,7 @@ def scan_successors(net, instances, loads):
             cell, pins = instances[name]
             if SCAN_FLOP.fullmatch(cell) and pin == "SCD":
                 found.append((name, inversions))
-            elif PASS_THROUGH.fullmatch(cell) and pin in ("A", "D"):
+            elif PASS_THROUGH.fullmatch(cell) and pin in ("A", "D") or OUTPUT_GATE.fullmatch(name) and pin == "A":
                 output = pins.get("X", pins.get("Y", pins.get("Q")))
                 if output is not None:
                     waiting.append((output, inversions + bool(INVERTING.fullmatch(cell))))
