@@ -39,6 +39,16 @@ function:
 early: $(PLACED_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
+# Whole sign-off from a clean checkout: layout to GDS, the command, then every own check on the final
+# layout. Both halves run even when the first fails, and the target fails if either did.
+signoff: $(FINAL_GDS) $(EQUIVALENCE_DIR)/route.pass
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -k checks SWITCH_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+		CLOCK_TREE_STAGE=$(ROUTED_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
+		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status
+
 # Own checks
 check-floorplan: $(PLACED_DB)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk $(PLACED_DEF)

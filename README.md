@@ -7,33 +7,39 @@ and sends 64-bit segment records exactly 72 core cycles after each event closes,
 80.16 MHz in slow mode. Registers are reached over APB3. The block is flat: about 65,000 placed cells and eight SRAM
 macros.
 
-![Placed layout](doc/images/tsf_slice_placed.png)
+![Routed layout](doc/images/tsf_slice_routed.png)
 
-The picture is the placed design (six event buffers in a north and a south row, the two output buffers back to back
-at the east end), drawn by `make place` from commit 6e24086.
+The picture is the routed design (six event buffers in a north and a south row, the two output buffers back to back
+at the east end), drawn by `make gds` at commit eb3f7d9 with the scan output gates.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, testbench, constraints and the flow through placement
-are in; scan stitching, the clock tree, routing and the first whole sign-off run are the next work. The RTL is not
-frozen yet.
+The design is **not signed off**. It is routed and streamed with no router violation, and a first whole sign-off run
+has been made; its misses and what is still open are in [signoff/pending](signoff/pending) and in
+[runs/signoff-03.rst](runs/signoff-03.rst). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is
+frozen; a later RTL change needs a reason from a report, a review or a failing test.
 
-| target | limit | measured | source |
+Frozen outline: die 2636.64 x 1659.42 um, core 2607.84 x 1629.18 um (core area 4.249 mm2), 52.0% utilization with
+scan flops at the floorplan and 53% placed.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload`, sign-off `bench` (commit 6905e43) |
-| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, all runs that print it (commit 6905e43) |
-| unpadded close-to-output path, fast mode | at most 63 cycles | 60 by the core schedule | specification, Core schedule; own script open |
-| placed setup slack, func_fast, slow corner | at least -0.42 ns (this milestone) | +0.62 ns | `make place`, commit 22e5eea |
-| placed setup slack, func_slow / scan_shift | | +3.94 / +6.02 ns | `make place`, commit 22e5eea |
-| utilization at the floorplan | 52% | 52.0% with scan flops (53% placed) | `make floorplan`, `make place` |
-| cells | planned 64,000 (locked) | 57,390 synthesized, 65,449 placed | synthesis and placement, ARRAY_DEPTH 8 |
-| equivalence, placed netlist against RTL | equal | equal | `make equivalence-place` |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / passed | sign-off `mutants`; open |
-| clock insertion / skew | 2.7 ns / 0.6 ns | no tree yet | open |
-| static IR drop | 3% | not run | open |
+| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`) |
+| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, every run that prints it |
+| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path` |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.649 / +0.057 ns | sign-off `slack`, runs signoff-03 and -04 |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.38 / 2.36 ns | `make clock-tree` on the routed layout with extracted parasitics |
+| clock skew, memories included | at most 0.6 ns | 0.51 ns | `make clock-tree`, as above |
+| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist |
+| static IR drop | at most 3% | 0.05% (fed over every TopMetal1 strap) | sign-off `ir`, run signoff-04 |
+| power, fast workload | | 83.2 mW | sign-off `power`, run signoff-04 |
+| cells | planned 64,000 (locked) | 57,390 synthesized, about 65,500 placed | synthesis and placement, ARRAY_DEPTH 8 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
+| line and branch coverage | 90% | 100% / 100% | sign-off `coverage` |
+| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist |
 
-Open items with their figures are in [signoff/pending](signoff/pending) once a whole sign-off run has been made.
-
+The IR drop is fed over every TopMetal1 strap, which shows little; with the chip's real bump positions it will be
+higher. 
 ## Tools
 
 The sign-off is the machine's `signoff` command, which the project needs and never wraps: a result counts as signed
@@ -44,16 +50,21 @@ and the vector generator.
 
 ## Tests
 
-The test command is `make ci`. It runs the model's tests, the sign-off's `lock`, `design`, `bench` and `mutants`
-checks, the flow from synthesis through placement, equivalence of the placed netlist with the RTL, the sign-off's early
-check of the placed design, and the floorplan check, and closes with a count of passed and failed steps.
+The test command is `make ci`. It runs the model's tests, the sign-off's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks, the flow from synthesis through placement, equivalence of the placed netlist with the RTL, the
+sign-off's early check of the placed design, the floorplan and utilization checks, and the mode-switch, reset and
+unpadded-path simulations, and closes with a count of passed and failed steps.
+
+`make signoff` rebuilds the layout to GDS and runs the whole sign-off and every own check.
 
 | command | what it does |
 |---|---|
 | `make model-test` | tests of the reference model |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
-| `make function` | sign-off of lock, design, bench and mutants |
-| `make synth floorplan scan pdn place` | layout stages, each saved under `build/flow` |
+| `make function` | sign-off of lock, design, bench, coverage and mutants |
+| `make synth floorplan scan pdn place stitch clock_tree global_route route gds` | layout stages, each saved under `build/flow` |
+| `make checks` | own checks: mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
+| `make signoff` | layout to GDS, the whole sign-off and the own checks |
 | `make equivalence-place` | placed netlist against the RTL |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
