@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, working concrete cases by reading
 and arithmetic. Each fault they could show is listed here with its fix and the test or run that now covers it. A second
 reading of the plan (rows S1 to S6) came later and is handled the same way. Test names are the testbench runs
-(``+test=NAME``) and the project's own scripts; "open" means the covering run does not exist yet.
+(``+test=NAME``), the project's own scripts and the runs recorded in ``runs/``.
 
 First review
 ------------
@@ -36,7 +36,8 @@ First review
      - serious
      - Each pair carries its bank select; x compares in the y3 stage; bank released two cycles after its last pair;
        readout claims a bank only by the rule of the core schedule.
-     - ``slow`` and ``limits`` runs at full occupancy; open: assertion that no bank is written while compared
+     - ``slow`` and ``limits`` runs at full occupancy; not yet covered: an assertion that no bank is written while
+       it is compared
    * - R4
      - Closes paced one per slot: one timeout delays every later close for good.
      - serious
@@ -48,7 +49,7 @@ First review
      - serious
      - Streams keep flowing; events in the switch window are flagged; no reset; the first event closing afterward is
        exact.
-     - ``switch`` run; 20-switch netlist simulation (open)
+     - ``switch`` run; 20-switch simulation of the routed netlist (``make mode-switch``)
    * - R6
      - ``presetn`` alone reset the mode request and switched ``core_clk`` under running senders.
      - serious
@@ -64,7 +65,7 @@ First review
      - moderate
      - The 20-switch simulation uses zero-delay cells to judge the sequence; duty-cycle distortion is held by the
        pulse-width timing checks; the mux uses an OR3 with matched edges.
-     - 20-switch netlist simulation (open); sign-off slack pulse-width items (open)
+     - 20-switch simulation of the routed netlist; sign-off ``slack`` pulse-width items (run signoff-03)
    * - R9
      - An APB access just after ``rst_n`` falls hangs or completes with a stale write after the reset.
      - moderate
@@ -76,17 +77,17 @@ First review
      - serious
      - One gate per source and an OR3 (scan clock gated into it); array gates as leaf drivers; trunk and top levels on
        Metal5 at double spacing; per-segment budget in the specification.
-     - insertion and skew script at each tree build, both functional modes (open)
+     - ``make clock-tree`` on the routed layout: 2.38 ns and 0.51 ns; the tree stage's own report at each build
    * - R11
      - Hold at the SRAM inputs is worst at the slow corner (about 1.0 ns); the plan budgeted only the fast corner.
      - moderate
      - Per-corner hold budget, delay cells beside each macro input, hold repair at both corners.
-     - sign-off slack hold items at both corners (open)
+     - sign-off ``slack`` hold items at every corner (run signoff-03, hold +0.057 ns)
    * - R12
      - Two output buffers faced one 40 um channel with 616 pins, 86 to 136% of its tracks.
      - serious
      - Output buffers back to back at the east end with pins facing outward onto open lanes.
-     - global-route overflow at the first placement (open)
+     - global route without overflow (run route-02)
 
 Second review
 -------------
@@ -114,14 +115,14 @@ Second review
      - Fixed in the specification: closes at least 24 (fast) or 16 (slow) cycles apart, complete events waiting in
        the close queue, same-edge completions in slot order. Records per event are bounded by the budget, so they
        never meet.
-     - ``timeouts`` and ``errors`` runs (two events completing at one edge)
+     - ``timeouts`` run, phase 4 (a timeout at the edge of two other events' last trailers); ``slots`` run
    * - S3
      - A packet still arriving at a timeout close keeps writing the slot and sets its trailer flag after the close,
        so the slot's next event closes early without its hits.
      - serious
      - Fixed in the specification: at the close each builder ends any packet open for that slot and drops its
        remaining words, trailer included, without touching the buffer, count or flags; the event carries flag 2.
-     - ``timeouts`` run (trailer and hits after a timeout close, and the slot's next event)
+     - ``timeouts`` run, phase 1 (hits and trailer after a timeout close, and the slot's next event 32 events on)
    * - S4
      - Port delays referenced to ``core_clk`` seem to hide the clock mux delay from sign-off.
      - moderate
@@ -129,17 +130,17 @@ Second review
        after the tree), so no source latency is added. What the case rightly points at is integration: the chip's
        clock tree must deliver ``clk_bx3`` and ``clk_bx2`` to the slice's pins early by the slice's insertion delay,
        which the timing model carries. The integration notes say so.
-     - sign-off ``clocks`` and ``sdc`` items (open until the first whole run); integration notes
+     - sign-off ``clocks`` and ``sdc`` items (run signoff-03); integration notes
    * - S5
      - Words lost or sampled twice during a mode switch give wrong events without a flag.
      - moderate
      - Fixed in the specification: the switch window is defined, senders must change clock inside it, and every event
        with a packet open in it carries the protocol error flag.
-     - ``switch`` run
+     - ``switch`` run, phases 6 and 7 (flag 7 exact per event)
    * - S6
      - The core-in-reset flag rises asynchronously into running APB logic, so the ready and error flops can see it in
        different cycles.
      - moderate
      - Fixed in the specification: the flag passes through a two-flop ``pclk`` synchronizer before any logic reads it;
        the asynchronous set still catches short pulses.
-     - ``reset_core`` run; sign-off ``crossings``
+     - ``reset_core`` run, phases 3 and 5 (a write waiting when ``rst_n`` falls); sign-off ``crossings``
