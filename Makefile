@@ -9,7 +9,7 @@ CONFIG := signoff/tsf_slice.toml
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test vectors function early check-floorplan signoff
+.PHONY: help ci model-test vectors function early check-floorplan signoff views
 
 help:
 	@echo "make ci              landing checks (model, bench and mutants, flow to placement, equivalence, early sign-off, floorplan)"
@@ -20,6 +20,7 @@ help:
 	@echo "make equivalence-place placed netlist against the RTL"
 	@echo "make early           sign-off's early check of the placed design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
+	@echo "make views           hand-off views built so far (GDS, netlist, DEF, SDC, SPEF)"
 	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
@@ -48,6 +49,12 @@ signoff: $(FINAL_GDS) $(EQUIVALENCE_DIR)/route.pass
 		CLOCK_TREE_STAGE=$(ROUTED_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
+
+# Hand-off views that the flow gives so far; LEF and a Liberty view per mode are still to come
+views: $(FINAL_GDS)
+	mkdir -p build/views
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/*.sdc build/views/
+	if [ -d build/signoff/full/parasitics ]; then cp build/signoff/full/parasitics/*.spef build/views/; fi
 
 # Own checks
 check-floorplan: $(PLACED_DB)

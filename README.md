@@ -65,6 +65,7 @@ unpadded-path simulations, and closes with a count of passed and failed steps.
 | `make synth floorplan scan pdn place stitch clock_tree global_route route gds` | layout stages, each saved under `build/flow` |
 | `make checks` | own checks: mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
 | `make signoff` | layout to GDS, the whole sign-off and the own checks |
+| `make views` | hand-off views built so far: GDS, netlist, DEF, SDC, SPEF (LEF and Liberty views are still to come) |
 | `make equivalence-place` | placed netlist against the RTL |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
