@@ -18,7 +18,7 @@ help:
 	@echo "make function        sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth floorplan scan pdn place    layout stages, each saved under build/flow"
 	@echo "make equivalence-place placed netlist against the RTL"
-	@echo "make early           sign-off's early check of the placed design"
+	@echo "make early           sign-off's early check of the placed and stitched design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
 	@echo "make views           hand-off views built so far (GDS, netlist, DEF, SDC, SPEF)"
 	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
@@ -37,8 +37,9 @@ vectors:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-early: $(PLACED_DB)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+# The placed design with its scan chains stitched, so that the scan ports' bounds match paths
+early: $(STITCHED_DB)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/6_stitch.def -j $(THREADS) --out build/signoff/early
 
 # Whole sign-off from a clean checkout: layout to GDS, the command, then every own check on the final
 # layout. Both halves run even when the first fails, and the target fails if either did.

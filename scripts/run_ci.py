@@ -9,6 +9,7 @@ STEPS = [
     ("model", ["make", "model-test"]),
     ("function", ["make", "function"]),
     ("place", ["make", "place"]),
+    ("stitch", ["make", "stitch"]),
     ("equivalence", ["make", "equivalence-place"]),
     ("early", ["make", "early"]),
     ("floorplan", ["make", "check-floorplan"]),
