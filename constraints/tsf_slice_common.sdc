@@ -67,12 +67,11 @@ set_input_delay {*}$scan_outside -min 0.2 [get_ports {scan_en scan_in* test_mode
 set_output_delay {*}$scan_outside -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
 
-# Outside shift the scan enable leaves the scan data inputs unselected and nobody samples the
-# scan outputs, so the chain ends only cross between the scan clock and the functional clocks.
-# Each is bounded by one scan clock period there.
+# Outside shift the scan enable leaves the scan data inputs unselected, so a scan input only
+# crosses from the scan clock into the functional clocks there. It is bounded by one scan clock
+# period. The scan outputs need no bound: test_mode gates them to 0 outside test mode.
 if {$scan_enable_value == 0} {
     set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_in*]
-    set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
 }
 
 # Resets

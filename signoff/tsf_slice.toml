@@ -109,14 +109,6 @@ from = ["u_clock_mux/enable_bx2"]
 to = ["u_config/u_mode_sync/stage_first"]
 reason = "mode in use, back into core_clk"
 
-# Scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func_fast", "func_slow"]
-reason = "outside shift each scan output carries its chain's last register, which the test controller samples only in shift; the constraints bound these paths by one scan clock period"
-
 # Structure
 [[allow]]
 what = "unread_input"
