@@ -8,5 +8,5 @@ route-01,6e24086+,detailed route,0.768,0.0,0.051,4 edges over reserve,0,2310177,
 route-02,6e24086+,detailed route,0.754,0.0,0.027,0,0,2316676,reserves 0.4/0.35/0.05; routability placement; gates of three; port buffers
 signoff-01,6e24086+,sign-off timing,0.766,0.0,0.057,,,,slack pass; electrical (rst_n) and clock slew (165 ps typical) failed
 signoff-02,6e24086+,sign-off timing,0.649,0.0,0.063,,,,slack electrical clocks sdc constrained exceptions pass
-signoff-03,eb3f7d9,whole sign-off,0.649,0.0,0.057,0,see drc,2316676,layout of 08:32 before the scan output gates; failed gatesim power ir (scan_out in functional use) and electrical (7 pins on test_mode)
+signoff-03,eb3f7d9,whole sign-off,0.649,0.0,0.057,0,0,2316676,layout of 08:32 before the scan output gates; failed gatesim power ir (scan_out in functional use) and electrical (7 pins on test_mode)
 signoff-04,eb3f7d9,gatesim power electrical slack,0.649,0.0,0.057,0,,2316676,layout with the scan output gates; all four pass; clock insertion 2.38 ns skew 0.51 ns by the own check

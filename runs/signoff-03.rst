@@ -41,5 +41,8 @@ With the gates, the own checks pass on the routed netlist: 16 chains of 79 to 72
 output is unknown after reset, the 20-switch simulation keeps every ``core_clk`` phase at 4.158 ns or more, and the
 clock tree has 2.38 ns of insertion and 0.51 ns of skew at the slow corner with extracted parasitics.
 
-Not yet seen on the gated layout: a whole run, so DRC, LVS, IR drop and the record check stand as in the first run or
-as listed in ``signoff/pending``.
+The first whole run ended ``SIGNOFF FAIL`` with 25 checks passed, among them DRC (main and extra rules, 6,802 s) and
+LVS, and gatesim, power, IR, electrical and record failed. Not yet seen on the gated layout: a whole run, so DRC, LVS,
+crossings and the record check stand as in the first run; ``signoff/pending`` lists what is open. With the gates, the
+bound on paths to the scan outputs matched no path in the functional modes and was removed with its crossing entry;
+the early check passes on the stitched design.

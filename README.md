@@ -14,9 +14,10 @@ at the east end), drawn by `make gds` at commit eb3f7d9 with the scan output gat
 
 ## Status
 
-The design is **not signed off**. It is routed and streamed with no router violation, and a first whole sign-off run
-has been made; its misses and what is still open are in [signoff/pending](signoff/pending) and in
-[runs/signoff-03.rst](runs/signoff-03.rst). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is
+The design is **not signed off**. It is routed and streamed with no router violation. The first whole sign-off run
+ended SIGNOFF FAIL with 25 checks passed, DRC and LVS among them; its misses (gatesim, power, IR, electrical, from
+scan outputs that followed core registers) were fixed by gating the scan outputs, as four checks on the new layout
+show, and what is still open is in [signoff/pending](signoff/pending) and [runs/signoff-03.rst](runs/signoff-03.rst). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is
 frozen; a later RTL change needs a reason from a report, a review or a failing test.
 
 Frozen outline: die 2636.64 x 1659.42 um, core 2607.84 x 1629.18 um (core area 4.249 mm2), 52.0% utilization with
