@@ -10,8 +10,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_WIDTH_TO_HEIGHT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set channel $::env(MACRO_CHANNEL)
@@ -46,10 +44,11 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-set rows [expr {int(round($height / $row_height))}]
-set sites [expr {int(round($height * $aspect / $site_width))}]
+
+# The core was sized at RTL freeze for 52% utilization at an aspect of 1.6, and is now kept at
+# that size, so that small changes of the netlist no longer move the outline.
+set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
+set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_left $margin_x
