@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
+# --record writes the run's figures to runs/signoff.csv, after a change that moves them
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/tsf_slice.toml
 
 include tools/tools.mk
@@ -45,7 +47,7 @@ early: $(STITCHED_DB)
 # layout. Both halves run even when the first fails, and the target fails if either did.
 signoff: $(FINAL_GDS) $(EQUIVALENCE_DIR)/route.pass
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks SWITCH_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 		CLOCK_TREE_STAGE=$(ROUTED_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
