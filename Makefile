@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 CONFIG := signoff/tsf_slice.toml
 
 include tools/tools.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test vectors function early check-floorplan signoff views
@@ -22,7 +23,7 @@ help:
 	@echo "make equivalence-place placed netlist against the RTL"
 	@echo "make early           sign-off's early check of the placed and stitched design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
-	@echo "make views           hand-off views built so far (GDS, netlist, DEF, SDC, SPEF)"
+	@echo "make views           hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, DEF, SPEF, SDC)"
 	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
@@ -53,11 +54,15 @@ signoff: $(FINAL_GDS) $(EQUIVALENCE_DIR)/route.pass
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
-# Hand-off views that the flow gives so far; LEF and a Liberty view per mode are still to come
-views: $(FINAL_GDS)
-	mkdir -p build/views
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/*.sdc build/views/
-	if [ -d build/signoff/full/parasitics ]; then cp build/signoff/full/parasitics/*.spef build/views/; fi
+# Hand-off views: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF and SDC.
+# The SPEF and the timing models use the parasitics that sign-off extracts.
+$(VIEW_SPEF) &: $(FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(THREADS) --out $(patsubst %/,%,$(dir $(VIEW_SPEF_DIR)))
+	test -s $(word 1,$(VIEW_SPEF)) && test -s $(word 2,$(VIEW_SPEF))
+
+views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBERTY)
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/*.sdc $(VIEW_DIR)/
+	cp $(VIEW_SPEF) $(VIEW_DIR)/
 
 # Own checks
 check-floorplan: $(PLACED_DB)
