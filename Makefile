@@ -12,7 +12,7 @@ include tools/tools.mk
 include tools/views.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test vectors function early check-floorplan signoff views
+.PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources
 
 help:
 	@echo "make ci              landing checks (model, bench and mutants, flow to placement, equivalence, early sign-off, floorplan)"
@@ -24,6 +24,7 @@ help:
 	@echo "make early           sign-off's early check of the placed and stitched design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
 	@echo "make views           hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, DEF, SPEF, SDC)"
+	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
@@ -63,6 +64,10 @@ $(VIEW_SPEF) &: $(FINAL_GDS)
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBERTY)
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/*.sdc $(VIEW_DIR)/
 	cp $(VIEW_SPEF) $(VIEW_DIR)/
+
+# Supply feed points for the IR drop check, where the chip's straps are expected to join ours
+power-sources: $(FINAL_GDS)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/tsf_slice.sources.toml
 
 # Own checks
 check-floorplan: $(PLACED_DB)

@@ -46,3 +46,45 @@ Hit streams, the two functional clocks and ``rst_n`` are on the west edge, y pla
 leave on the east edge, bits 63:32 from the upper lane and 31:0 from the lower one, with ``err_flags`` beside them. APB
 and ``pclk`` are on the north edge, scan and test pins on the south edge. The block's supply pins are its TopMetal1
 straps; TopMetal2 is free for the chip's grid. Signals use Metal1 to Metal5.
+
+The IR drop is judged with the supply fed only where the chip's TopMetal2 straps are expected to cross the slice's
+TopMetal1 straps: east-west straps every 100 um, VDD and VSS in turn, so each net is joined once in 200 um along each
+strap of its own. The chip's grid over the slice must be at least that dense.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views``. The timing models and the SPEF files use the
+parasitics that the sign-off extracts from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - GDS
+     - ``final.gds``
+     - routed layout merged with the cells' and memories' layouts
+   * - LEF
+     - ``tsf_slice.lef``
+     - outline, pins and supply pins; Metal1 to TopMetal1 blocked over the whole die
+   * - Liberty
+     - ``tsf_slice_MODE_CORNER.lib`` for func_fast, func_slow and scan_shift at ``slow_1p08V_125C`` and
+       ``fast_1p32V_m40C``
+     - one timing model for each mode at each corner
+   * - netlist
+     - ``final.v``
+     - routed netlist without fill cells
+   * - SPEF
+     - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``
+     - extracted parasitics, maximum and minimum RC
+   * - SDC
+     - ``tsf_slice_MODE.sdc`` with ``tsf_slice_common.sdc``
+     - the slice's own constraints by mode
+
+Each timing model is written in a session that holds only its own corner's libraries, so the fast model never takes
+the slow corner's clock-to-output. The models carry the insertion delay from each clock pin to the registers. Their
+ports are left undriven, because the chip times its own drivers, and the SDC's driving buffer would otherwise be
+counted into every arc. The models leave out the exceptions that end at a clock (the bounds of the synchronized
+crossings and resets), so they time those few paths more tightly than the slice's own sign-off does.
