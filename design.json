@@ -67,7 +67,9 @@
     "files": [
       "tb/tsf_slice_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -83,7 +85,8 @@
       "+test=timeouts",
       "+test=limits",
       "+test=slots",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan_hold"
     ]
   },
   "spec": "doc/specification.rst",

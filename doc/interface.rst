@@ -483,5 +483,7 @@ Scan
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) ``core_clk`` and the APB logic's clock are both ``scan_clk``. Sixteen
 chains run from ``scan_in[i]`` to ``scan_out[i]``. The clock mux and the reset synchronizers are not scanned. The memories
-are disabled while ``scan_en`` is high. In functional use ``test_mode`` and ``scan_en`` are 0, and each ``scan_out`` bit is held at 0 by a gate with
+are disabled while ``scan_en`` is high, so a record whose read falls in that time (at C + 70 + i) never reaches
+``seg_data``. A shift changes every scanned register, and the slice is reset with ``rst_n`` and ``presetn`` after
+``scan_en`` falls before it is used again. In functional use ``test_mode`` and ``scan_en`` are 0, and each ``scan_out`` bit is held at 0 by a gate with
 ``test_mode`` after its chain's last register.

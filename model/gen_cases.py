@@ -298,7 +298,8 @@ class Outputs:
 # "phase exact" (outputs checked at every edge; options latency and throughput) or "phase loose" (a mode switch with
 # traffic), lists its word, record, flags and event lines with edges counted from 0 on the sender clock, and runs at its
 # "end" line. apb lines are accesses whose effect must land within APB_WINDOW edges of their edge, access lines are
-# accesses free of that bound, at lines are resets during the phase, and action lines are steps between phases. In a
+# accesses free of that bound, at lines are resets and scan_en during the phase, held lines the records whose read
+# falls while scan_en is high and which must not reach the port, and action lines are steps between phases. In a
 # loose phase, mark lines are the edges where the senders may stop once the switch window has closed, allow lines the
 # events whose records may appear, expect lines the exact records of an event, and eflags lines the exact err_flags
 # that leave with an event's first record.
@@ -319,6 +320,7 @@ class Phase:
         self.event_flags = {}
         self.ignored_edges = set()
         self.reset_core = None
+        self.scan_hold = None
         self.extra_end = 0
 
     def word(self, edge, plane, data):
@@ -504,10 +506,18 @@ class Run:
                     mask = value
             return mask
 
-        records = [(edge, data) for edge, data in model.records if cut is None or edge <= cut]
-        flags = [(edge, value & ~mask_at(edge) & 0xFF) for edge, value in model.flags if cut is None or edge <= cut]
+        # Outputs are checked up to the core reset, or up to the edge before scan_en rises. A record read from the
+        # memories while scan_en is high, two edges before its port edge, is held back.
+        last = cut
+        held = []
+        if phase.scan_hold:
+            start, edges = phase.scan_hold
+            last = start - 1
+            held = [(edge, data) for edge, data in model.records if start + 2 <= edge < start + edges]
+        records = [(edge, data) for edge, data in model.records if last is None or edge <= last]
+        flags = [(edge, value & ~mask_at(edge) & 0xFF) for edge, value in model.flags if last is None or edge <= last]
         flags = [(edge, value) for edge, value in flags if value]
-        if cut is not None and any(edge == cut for edge, _ in records + flags):
+        if cut is not None and not phase.scan_hold and any(edge == cut for edge, _ in records + flags):
             raise RuntimeError(f"{self.name}: an output is due at the core reset edge {cut}")
 
         # ERR_STATUS reads
@@ -538,6 +548,8 @@ class Run:
                 lines.append(f"word {edge} {plane} {data:08X}")
         for edge, data in records:
             lines.append(f"record {edge} {data:016X}")
+        for edge, data in held:
+            lines.append(f"held {edge} {data:016X}")
         for edge, value in flags:
             lines.append(f"flags {edge} {value:02X}")
         closed = sorted((event for event in model.events if event["C"] is not None), key=lambda event: event["C"])
@@ -908,6 +920,60 @@ def run_reset_core():
         phase = Phase("exact")
         after_core_reset(phase, delay % 2 == 0)
         run.exact(phase)
+    return run
+
+
+def scan_window(model, edges, lead, first_index):
+    """Edge at which scan_en rises, lead edges before the read of the first record of an event with three or more.
+    Each record held back must differ in both halves from the one read last before scan_en rose."""
+    closed = sorted((event for event in model.events if event["C"] is not None), key=lambda event: event["C"])
+    for event in closed[first_index:]:
+        if len(event["records"]) < 3:
+            continue
+        start = event["C"] + LATENCY - 2 - lead
+        before = [data for edge, data in model.records if edge < start + 2]
+        held = [data for edge, data in model.records if start + 2 <= edge < start + edges]
+        if not before or len(held) < 3:
+            continue
+        stale = before[-1]
+        if all(data >> 32 != stale >> 32 and data & 0xFFFFFFFE != stale & 0xFFFFFFFE for data in held):
+            return start
+    raise RuntimeError("scan_hold: no event fits the scan window")
+
+
+def run_scan_hold():
+    run = Run("scan_hold", 12, "scan_en while records leave the output buffer, then both resets and traffic again")
+    geometry = Geometry.regular()
+    layout = Layout(geometry, run.rng)
+    hold = 32
+    lead = 12
+
+    # The memories must stay disabled while scan_en is high, so the records read in that stretch never leave. The
+    # stretch starts while the search of the next event still writes records, and covers reads of an event's records.
+    run.setup(geometry, timeout=100)
+    run.comment(f"fast traffic, scan_en for {hold} edges from {lead} before the read of an event's first record, "
+                f"then both resets")
+    phase = Phase("exact")
+    sustained(run, phase, layout, 8, 2, 24, 16)
+    start = scan_window(run.simulate(phase), hold, lead, 3)
+    phase.scan_hold = (start, hold)
+    phase.reset_core = (start + hold, 40)
+    phase.steps.append((start, f"scan_hold {hold}"))
+    phase.steps.append((start + hold, "reset_core 40"))
+    phase.steps.append((start + hold, "reset_apb 8"))
+    run.exact(phase)
+    run.core_reset()
+
+    run.comment("first edges after the release, with reset values")
+    phase = Phase("exact")
+    after_core_reset(phase, False)
+    run.exact(phase)
+
+    run.comment("the same settings written again and sustained traffic")
+    run.setup(geometry, timeout=100)
+    phase = Phase("exact", ["latency"])
+    sustained(run, phase, layout, 8, 2, 24, 16, first_slot=8)
+    run.exact(phase)
     return run
 
 
@@ -1429,6 +1495,7 @@ RUNS = {
     "limits": lambda arguments: run_limits(),
     "slots": lambda arguments: run_slots(),
     "registers": lambda arguments: run_registers(),
+    "scan_hold": lambda arguments: run_scan_hold(),
 }
 
 

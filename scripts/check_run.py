@@ -30,15 +30,27 @@ def kit_models():
     return existing(models)
 
 
+def design():
+    return json.loads((ROOT / "design.json").read_text())
+
+
 def rtl_files(replacements=()):
     """The RTL files of design.json, each replaced by a file of the same name where one is given."""
-    design = json.loads((ROOT / "design.json").read_text())
-    files = existing([ROOT / name for name in design["files"]])
+    files = existing([ROOT / name for name in design()["files"]])
     by_name = {path.name: path for path in replacements}
     unknown = set(by_name) - {path.name for path in files}
     if unknown:
         raise CheckError(f"no RTL file of the name {', '.join(sorted(unknown))}")
     return [by_name.get(path.name, path) for path in files]
+
+
+def bench_includes():
+    """Include folders of design.json's bench, where the testbenches find their shared harness."""
+    folders = [(ROOT / name).resolve() for name in design()["bench"].get("inc") or []]
+    missing = [str(folder) for folder in folders if not folder.is_dir()]
+    if missing:
+        raise CheckError(f"missing include folder {', '.join(missing)}")
+    return folders
 
 
 def existing(paths):
@@ -72,7 +84,7 @@ def simulate(work, top, files, plusargs, timeout, defines=()):
     """Runs one simulation through the command that the tool include gives in SIMULATE.
 
     SIMULATE holds the simulator's command with the fields {work}, {files} and {top}; {files} is a list of
-    source files, one a line."""
+    source files, one a line, after the bench's include folders as +incdir+ lines."""
     template = os.environ.get("SIMULATE", "").strip()
     if not template:
         raise CheckError("SIMULATE is not set; run the check through make")
@@ -85,7 +97,8 @@ def simulate(work, top, files, plusargs, timeout, defines=()):
         sources.append(header)
     sources.extend(files)
     file_list = work / f"{top}.f"
-    file_list.write_text("".join(f"{path}\n" for path in sources))
+    file_list.write_text("".join(f"+incdir+{folder}\n" for folder in bench_includes()) +
+                         "".join(f"{path}\n" for path in sources))
     command = [word.format(work=work, files=file_list, top=top) for word in shlex.split(template)]
     return run(command + list(plusargs), work / f"{top}.log", timeout)
 

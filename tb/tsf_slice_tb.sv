@@ -1,127 +1,17 @@
 // Self-checking top-level testbench of tsf_slice, driven by tests/cases/<test>.vec
 module tsf_slice_tb;
 
-  localparam int PLANES = 6;
-  localparam int LATENCY = 72;
   localparam int APB_WINDOW = 48;
   localparam int QUIET_EDGES = 150;
-  localparam int MAX_REPORTS = 40;
-  localparam real DRIVE_DELAY = 1.0;
-  localparam real PCLK_PERIOD = 20.0;
+  localparam int SHIFT_SETTLE_EDGES = 4;
+  localparam real WATCHDOG_US = 3000.0;
+  localparam string VERDICT = "BENCH";
 
-  localparam logic [11:0] ADDR_MODE = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_TIMEOUT = 12'h010;
-
-  // ports
-  logic clk_bx3 = 1'b0;
-  logic clk_bx2 = 1'b0;
-  logic pclk = 1'b0;
-  logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-
-  logic [PLANES-1:0] hit_valid = '0;
-  logic [PLANES-1:0][31:0] hit_data = '0;
-
-  logic seg_valid;
-  logic [63:0] seg_data;
-  logic [7:0] err_flags;
-
-  logic [11:0] apb_addr = '0;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
-
-  tsf_slice dut (
-    .clk_bx3(clk_bx3),
-    .clk_bx2(clk_bx2),
-    .rst_n(rst_n),
-    .hit_y1_valid(hit_valid[0]),
-    .hit_y1_data(hit_data[0]),
-    .hit_y2_valid(hit_valid[1]),
-    .hit_y2_data(hit_data[1]),
-    .hit_y3_valid(hit_valid[2]),
-    .hit_y3_data(hit_data[2]),
-    .hit_x1_valid(hit_valid[3]),
-    .hit_x1_data(hit_data[3]),
-    .hit_x2_valid(hit_valid[4]),
-    .hit_x2_data(hit_data[4]),
-    .hit_x3_valid(hit_valid[5]),
-    .hit_x3_data(hit_data[5]),
-    .seg_valid(seg_valid),
-    .seg_data(seg_data),
-    .err_flags(err_flags),
-    .pclk(pclk),
-    .presetn(presetn),
-    .apb_addr(apb_addr),
-    .apb_sel(apb_sel),
-    .apb_enable(apb_enable),
-    .apb_write(apb_write),
-    .apb_wdata(apb_wdata),
-    .apb_rdata(apb_rdata),
-    .apb_ready(apb_ready),
-    .apb_slverr(apb_slverr),
-    .scan_clk(scan_clk),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "tsf_slice_harness.svh"
 
   // run settings
   string test_name = "workload";
-  real fast_period = 8.3167;
-  int errors = 0;
   int checks = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= MAX_REPORTS)
-      $display("ERROR: %s (t=%0.3f ns)", message, $realtime);
-    if (errors == MAX_REPORTS)
-      $display("ERROR: further errors are counted but not printed");
-  endtask
-
-  // clock generator
-  // Both core clocks come from one tick of a twelfth of the fast period, so rising edges of clk_bx3 and clk_bx2
-  // coincide exactly every three fast periods, as they do at the chip's clock generator.
-  initial begin : core_clocks
-    longint tick;
-    real tick_ns;
-    string period_text;
-    if ($value$plusargs("period_ns=%s", period_text))
-      fast_period = period_text.atoreal();
-    tick_ns = fast_period / 12.0;
-    tick = 0;
-    forever begin
-      tick = tick + 3;
-      if (tick % 6 == 0 || tick % 9 == 0) begin
-        #(tick * tick_ns - $realtime);
-        if (tick % 6 == 0)
-          clk_bx3 = ~clk_bx3;
-        if (tick % 9 == 0)
-          clk_bx2 = ~clk_bx2;
-      end
-    end
-  end
-
-  initial begin : apb_clock
-    #3.1;
-    forever begin
-      #(PCLK_PERIOD / 2.0);
-      pclk = ~pclk;
-    end
-  end
 
   // sender clock
   logic sender_slow = 1'b0;
@@ -181,6 +71,9 @@ module tsf_slice_tb;
   int reset_core_hold;
   int reset_apb_edge;
   int reset_apb_hold;
+  int scan_hold_edge;
+  int scan_hold_edges;
+  logic [63:0] held_at [int];
 
   logic [63:0] seen_record [int];
   bit bad_edge [int];
@@ -237,54 +130,6 @@ module tsf_slice_tb;
   bit apb_busy = 1'b0;
   bit apb_checks_on = 1'b0;
   int presetn_low_edges = 0;
-
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] rdata, output logic slverr, output bit abandoned,
-                              output int access_cycles);
-    abandoned = 1'b0;
-    access_cycles = 0;
-    rdata = '0;
-    slverr = 1'b0;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = write ? data : $urandom;
-    @(posedge pclk);
-    if (!presetn) begin
-      abandoned = 1'b1;
-    end else begin
-      #(DRIVE_DELAY);
-      apb_enable = 1'b1;
-      forever begin
-        @(posedge pclk);
-        if (!presetn) begin
-          abandoned = 1'b1;
-          break;
-        end
-        access_cycles++;
-        if (apb_ready === 1'b1) begin
-          rdata = apb_rdata;
-          slverr = apb_slverr;
-          break;
-        end
-        if (apb_ready !== 1'b0)
-          fail($sformatf("apb_ready is %b in an access phase", apb_ready));
-        if (access_cycles > 400) begin
-          fail($sformatf("APB access to %h never completed", address));
-          break;
-        end
-      end
-    end
-    #(DRIVE_DELAY);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-    apb_addr = 12'($urandom);
-    apb_wdata = $urandom;
-  endtask
 
   // access length of completed transfers
   int access_shortest = 1000;
@@ -471,7 +316,7 @@ module tsf_slice_tb;
 
   // output checks
   // What is sampled at edge E was taken by the output register at E - 1, which is its port edge.
-  task automatic check_exact(input int at_edge, input bit in_reset);
+  task automatic check_exact(input int at_edge, input bit in_reset, input bit scan_shifted);
     int port_edge;
     logic expect_valid;
     logic [63:0] expect_data;
@@ -479,6 +324,10 @@ module tsf_slice_tb;
     port_edge = at_edge - 1;
     checks++;
     check_scan_out();
+    if (scan_shifted) begin
+      check_held(port_edge);
+      return;
+    end
     expect_valid = !in_reset && record_at.exists(port_edge);
     expect_data = expect_valid ? record_at[port_edge] : 64'h0;
     expect_flags = (!in_reset && flags_at.exists(port_edge)) ? flags_at[port_edge] : 8'h00;
@@ -494,6 +343,19 @@ module tsf_slice_tb;
       fail($sformatf("phase %0d edge %0d: err_flags %h, expected %h", phase_number, port_edge, err_flags,
                      expect_flags));
     end
+  endtask
+
+  // A record whose memory read fell while scan_en was high must not reach the port, in either half. Anything
+  // else may be seen there, because a shift in the netlist changes every scanned register.
+  task automatic check_held(input int port_edge);
+    logic [63:0] held;
+    if (!held_at.exists(port_edge))
+      return;
+    held = held_at[port_edge];
+    checks++;
+    if (seg_data[63:32] === held[63:32] || seg_data[31:1] === held[31:1])
+      fail($sformatf("phase %0d edge %0d: seg_data %h carries record %h, read while scan_en was high", phase_number,
+                     port_edge, seg_data, held));
   endtask
 
   int loose_records = 0;
@@ -527,6 +389,7 @@ module tsf_slice_tb;
   // resets
   task automatic start_apb_reset(input int pclk_cycles);
     presetn = 1'b0;
+    apb_checks_on = 1'b1;
     fork
       begin
         repeat (pclk_cycles) @(posedge pclk);
@@ -551,9 +414,11 @@ module tsf_slice_tb;
   task automatic run_exact_phase();
     bit chained;
     bit in_reset;
+    bit scan_shifted;
     chained = chain_next;
     chain_next = 1'b0;
     in_reset = 1'b0;
+    scan_shifted = 1'b0;
     seen_record.delete();
     bad_edge.delete();
     in_phase = 1'b1;
@@ -566,10 +431,22 @@ module tsf_slice_tb;
       traffic_edge = at_edge;
       if (phase_throughput)
         edge_time[at_edge] = $realtime;
-      check_exact(at_edge, in_reset && at_edge > reset_core_edge);
+      // A shift in the netlist can leave core_clk stopped by a scrambled mode request, and the core reset then
+      // clears the outputs only once the clock mux has returned to the fast clock, a few edges later.
+      check_exact(at_edge, in_reset && at_edge > reset_core_edge,
+                  scan_shifted && at_edge > scan_hold_edge &&
+                  !(in_reset && at_edge > reset_core_edge + SHIFT_SETTLE_EDGES));
       if (at_edge == phase_end)
         break;
       #(DRIVE_DELAY);
+      // The APB outputs are left unchecked from the shift until presetn falls, for the same reason as the records.
+      if (at_edge + 1 == scan_hold_edge) begin
+        scan_en = 1'b1;
+        scan_shifted = 1'b1;
+        apb_checks_on = 1'b0;
+      end
+      if (at_edge + 1 == scan_hold_edge + scan_hold_edges)
+        scan_en = 1'b0;
       if (at_edge + 1 == reset_core_edge) begin
         rst_n = 1'b0;
         in_reset = 1'b1;
@@ -792,6 +669,9 @@ module tsf_slice_tb;
     reset_core_hold = 0;
     reset_apb_edge = -1;
     reset_apb_hold = 0;
+    scan_hold_edge = -1;
+    scan_hold_edges = 0;
+    held_at.delete();
     phase_end = 0;
     phase_latency = 1'b0;
     phase_throughput = 1'b0;
@@ -927,6 +807,11 @@ module tsf_slice_tb;
             fail($sformatf("cannot read '%s'", line));
           else
             record_at[tokens[1].atoi()] = hex_of(tokens[2]);
+        "held":
+          if (size != 3)
+            fail($sformatf("cannot read '%s'", line));
+          else
+            held_at[tokens[1].atoi()] = hex_of(tokens[2]);
         "flags":
           if (size != 3)
             fail($sformatf("cannot read '%s'", line));
@@ -979,6 +864,9 @@ module tsf_slice_tb;
           end else if (tokens[2] == "reset_apb") begin
             reset_apb_edge = tokens[1].atoi();
             reset_apb_hold = tokens[3].atoi();
+          end else if (tokens[2] == "scan_hold") begin
+            scan_hold_edge = tokens[1].atoi();
+            scan_hold_edges = tokens[3].atoi();
           end else
             fail($sformatf("unknown step in '%s'", line));
         "end": begin
@@ -1001,19 +889,6 @@ module tsf_slice_tb;
     apb_flush();
   endtask
 
-  // watchdog
-  initial begin : watchdog
-    real limit_us;
-    string limit_text;
-    limit_us = 3000.0;
-    if ($value$plusargs("watchdog_us=%s", limit_text))
-      limit_us = limit_text.atoreal();
-    #(limit_us * 1000.0);
-    $display("ERROR: watchdog expired at %0.1f us in test %s", $realtime / 1000.0, test_name);
-    $display("BENCH FAIL watchdog");
-    $finish;
-  end
-
   // main sequence
   initial begin : main
     string path;
@@ -1021,16 +896,14 @@ module tsf_slice_tb;
     path = {"tests/cases/", test_name, ".vec"};
     $display("clk_bx3 period %0.4f ns, clk_bx2 period %0.4f ns", fast_period, fast_period * 1.5);
 
-    // power-on reset
-    repeat (8) @(posedge pclk);
-    #(2.0);
-    presetn = 1'b1;
-    apb_checks_on = 1'b1;
-    @(posedge clk_bx3);
-    #(fast_period / 2.0);
-    rst_n = 1'b1;
-    // The release reaches the APB side through its core-in-reset synchronizers.
-    repeat (12) @(posedge pclk);
+    // power-on resets, with the APB outputs checked from the release of presetn
+    fork
+      power_on_resets(8);
+      begin
+        wait (presetn);
+        apb_checks_on = 1'b1;
+      end
+    join
     quiet_check = 1'b1;
 
     run_vectors(path);

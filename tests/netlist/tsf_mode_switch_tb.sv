@@ -3,8 +3,6 @@
 
 module tsf_mode_switch_tb;
 
-  localparam int PLANES = 6;
-  localparam int LATENCY = 72;
   localparam int SWITCHES = 20;
   localparam int HITS = 4;
   localparam int FAST_SPACING = 24;
@@ -13,78 +11,10 @@ module tsf_mode_switch_tb;
   localparam int DRAIN_EDGES = 150;
   localparam longint SHORTEST_PHASE_PS = 4158;
   localparam longint STOPPED_PS = 20000;
-  localparam real FAST_PERIOD = 8.3167;
-  localparam real PCLK_PERIOD = 20.0;
-  localparam real DRIVE_DELAY = 1.0;
-  localparam real WATCHDOG_NS = 400000.0;
+  localparam real WATCHDOG_US = 400.0;
+  localparam string VERDICT = "MODE SWITCH";
 
-  localparam logic [11:0] ADDR_MODE = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_SEED_INNER_X = 12'h030;
-  localparam logic [11:0] ADDR_SEED_INNER_Y = 12'h034;
-  localparam logic [31:0] WHOLE_RANGE = 32'h0FFF_0000;
-
-  // ports
-  logic clk_bx3 = 1'b0;
-  logic clk_bx2 = 1'b0;
-  logic pclk = 1'b0;
-  logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-
-  logic [PLANES-1:0] hit_valid = '0;
-  logic [PLANES-1:0][31:0] hit_data = '0;
-
-  logic seg_valid;
-  logic [63:0] seg_data;
-  logic [7:0] err_flags;
-
-  logic [11:0] apb_addr = '0;
-  logic apb_sel = 1'b0;
-  logic apb_enable = 1'b0;
-  logic apb_write = 1'b0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic apb_ready;
-  logic apb_slverr;
-
-  logic [15:0] scan_out;
-
-  tsf_slice dut (
-    .hit_y1_valid (hit_valid[0]),
-    .hit_y1_data  (hit_data[0]),
-    .hit_y2_valid (hit_valid[1]),
-    .hit_y2_data  (hit_data[1]),
-    .hit_y3_valid (hit_valid[2]),
-    .hit_y3_data  (hit_data[2]),
-    .hit_x1_valid (hit_valid[3]),
-    .hit_x1_data  (hit_data[3]),
-    .hit_x2_valid (hit_valid[4]),
-    .hit_x2_data  (hit_data[4]),
-    .hit_x3_valid (hit_valid[5]),
-    .hit_x3_data  (hit_data[5]),
-    .seg_valid    (seg_valid),
-    .seg_data     (seg_data),
-    .err_flags    (err_flags),
-    .clk_bx3      (clk_bx3),
-    .clk_bx2      (clk_bx2),
-    .rst_n        (rst_n),
-    .pclk         (pclk),
-    .presetn      (presetn),
-    .apb_addr     (apb_addr),
-    .apb_sel      (apb_sel),
-    .apb_enable   (apb_enable),
-    .apb_write    (apb_write),
-    .apb_wdata    (apb_wdata),
-    .apb_rdata    (apb_rdata),
-    .apb_ready    (apb_ready),
-    .apb_slverr   (apb_slverr),
-    .scan_clk     (scan_clk),
-    .scan_en      (1'b0),
-    .test_mode    (1'b0),
-    .scan_in      (16'h0000),
-    .scan_out     (scan_out)
-  );
+  `include "tsf_slice_harness.svh"
 
   // clock mux output
   wire core_clk;
@@ -93,50 +23,6 @@ module tsf_mode_switch_tb;
 `else
   assign core_clk = dut.u_clock_mux.u_root_or.X;
 `endif
-
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= 30)
-      $display("ERROR: %s (t=%0.3f ns)", message, $realtime);
-  endtask
-
-  // source clocks
-  // Both sources come from one tick of a twelfth of the fast period, so their rising edges coincide every three
-  // fast periods, as at the chip's clock generator.
-  initial begin : source_clocks
-    real tick_ns;
-    longint tick;
-    tick_ns = FAST_PERIOD / 12.0;
-    tick = 0;
-    forever begin
-      tick = tick + 3;
-      if (tick % 6 == 0 || tick % 9 == 0) begin
-        #(tick * tick_ns - $realtime);
-        if (tick % 6 == 0)
-          clk_bx3 = ~clk_bx3;
-        if (tick % 9 == 0)
-          clk_bx2 = ~clk_bx2;
-      end
-    end
-  end
-
-  initial begin : apb_clock
-    #3.1;
-    forever begin
-      #(PCLK_PERIOD / 2.0);
-      pclk = ~pclk;
-    end
-  end
-
-  initial begin : watchdog
-    #(WATCHDOG_NS);
-    fail("watchdog expired");
-    $display("RESULT errors %0d", errors);
-    $display("MODE SWITCH FAIL");
-    $finish;
-  end
 
   // core_clk phases
   bit measuring = 1'b0;
@@ -181,47 +67,6 @@ module tsf_mode_switch_tb;
 
   always @(posedge core_clk)
     edge_count++;
-
-  // APB requester
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] rdata);
-    int cycles;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = data;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
-    apb_enable = 1'b1;
-    cycles = 0;
-    forever begin
-      @(posedge pclk);
-      cycles++;
-      if (apb_ready === 1'b1)
-        break;
-      if (apb_ready !== 1'b0)
-        fail($sformatf("apb_ready is %b", apb_ready));
-      if (cycles > 100) begin
-        fail($sformatf("APB access to %h never completed", address));
-        break;
-      end
-    end
-    rdata = apb_rdata;
-    if (apb_slverr !== 1'b0)
-      fail($sformatf("APB access to %h completed with apb_slverr %b", address, apb_slverr));
-    #(DRIVE_DELAY);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-  endtask
-
-  task automatic apb_write_register(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    apb_transfer(1'b1, address, data, ignored);
-  endtask
 
   // events
   // Every event carries one track through all six planes at (column, row) and three stray hits per plane that
@@ -357,10 +202,10 @@ module tsf_mode_switch_tb;
     write_edge = edge_count;
     if (!to_slow)
       slow_spacing_allowed = 1'b0;
-    apb_write_register(ADDR_MODE, {31'd0, to_slow});
+    apb_access(1'b1, ADDR_MODE, {31'd0, to_slow}, 1'b0, status);
     polls = 0;
     forever begin
-      apb_transfer(1'b0, ADDR_STATUS, 32'h0, status);
+      apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, status);
       polls++;
       if (status === {30'd0, 1'b0, to_slow}) begin
         switches_done++;
@@ -434,19 +279,12 @@ module tsf_mode_switch_tb;
     int final_edge;
     logic [31:0] status;
 
-    // resets
-    repeat (8) @(posedge pclk);
-    #(2.0);
-    presetn = 1'b1;
-    @(posedge clk_bx3);
-    #(FAST_PERIOD / 2.0);
-    rst_n = 1'b1;
-    repeat (12) @(posedge pclk);
+    power_on_resets(8);
 
     // every y1 cluster is a seed
-    apb_write_register(ADDR_SEED_INNER_X, WHOLE_RANGE);
-    apb_write_register(ADDR_SEED_INNER_Y, WHOLE_RANGE);
-    apb_transfer(1'b0, ADDR_STATUS, 32'h0, status);
+    apb_access(1'b1, ADDR_SEED_INNER_X, WHOLE_RANGE, 1'b0, status);
+    apb_access(1'b1, ADDR_SEED_INNER_Y, WHOLE_RANGE, 1'b0, status);
+    apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, status);
     if (status !== 32'h0)
       fail($sformatf("STATUS reads %h after reset", status));
 
