@@ -21,7 +21,7 @@ help:
 	@echo "make early           sign-off's early check of the placed and stitched design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
 	@echo "make views           hand-off views built so far (GDS, netlist, DEF, SDC, SPEF)"
-	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
+	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
 	$(PYTHON) scripts/run_ci.py
@@ -69,11 +69,15 @@ SCAN_NETLIST ?= $(STITCHED_NETLIST)
 CLOCK_TREE_STAGE ?= $(FLOW_DIR)/7_clock_tree.odb
 CLOCK_TREE_DEF ?= $(FLOW_DIR)/7_clock_tree.def
 CLOCK_TREE_SPEF ?=
+ASSERTIONS_REPLACE ?=
 
-OWN_CHECKS := mode-switch reset-x scan-shift clock-tree utilization unpadded-path
+OWN_CHECKS := assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path
 .PHONY: checks $(OWN_CHECKS)
 
 checks: $(OWN_CHECKS)
+
+assertions:
+	$(PYTHON) scripts/check_assertions.py $(if $(ASSERTIONS_REPLACE),--replace $(ASSERTIONS_REPLACE))
 
 mode-switch: $(SWITCH_NETLIST)
 	$(PYTHON) scripts/check_mode_switch.py $(SWITCH_NETLIST)

@@ -36,8 +36,8 @@ First review
      - serious
      - Each pair carries its bank select; x compares in the y3 stage; bank released two cycles after its last pair;
        readout claims a bank only by the rule of the core schedule.
-     - ``slow`` and ``limits`` runs at full occupancy; not yet covered: an assertion that no bank is written while
-       it is compared
+     - ``slow`` and ``limits`` runs at full occupancy; an assertion bound into the search engine in every run of
+       the testbench (``make assertions``) that no bank is loaded while a pair of it is in flight
    * - R4
      - Closes paced one per slot: one timeout delays every later close for good.
      - serious

@@ -8,6 +8,7 @@ import time
 STEPS = [
     ("model", ["make", "model-test"]),
     ("function", ["make", "function"]),
+    ("assertions", ["make", "assertions"]),
     ("place", ["make", "place"]),
     ("stitch", ["make", "stitch"]),
     ("equivalence", ["make", "equivalence-place"]),

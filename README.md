@@ -35,7 +35,7 @@ scan flops at the floorplan and 53% placed.
 | static IR drop | at most 3% | 0.05% (fed over every TopMetal1 strap) | sign-off `ir`, run signoff-04 |
 | power, fast workload | | 83.2 mW | sign-off `power`, run signoff-04 |
 | cells | planned 64,000 (locked) | 57,390 synthesized, about 65,500 placed | synthesis and placement, ARRAY_DEPTH 8 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off `mutants` |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants` |
 | line and branch coverage | 90% | 100% / 100% | sign-off `coverage` |
 | scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist |
 
@@ -52,9 +52,10 @@ and the vector generator.
 ## Tests
 
 The test command is `make ci`. It runs the model's tests, the sign-off's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the flow from synthesis through placement, equivalence of the placed netlist with the RTL, the
-sign-off's early check of the placed design, the floorplan and utilization checks, and the mode-switch, reset and
-unpadded-path simulations, and closes with a count of passed and failed steps.
+`mutants` checks, the testbench again with its assertions bound into the RTL, the flow from synthesis through
+placement, equivalence of the placed netlist with the RTL, the sign-off's early check of the placed design, the
+floorplan and utilization checks, and the mode-switch, reset and unpadded-path simulations, and closes with a count of
+passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off and every own check.
 
@@ -64,7 +65,7 @@ unpadded-path simulations, and closes with a count of passed and failed steps.
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make synth floorplan scan pdn place stitch clock_tree global_route route gds` | layout stages, each saved under `build/flow` |
-| `make checks` | own checks: mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
+| `make checks` | own checks: assertions, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
 | `make signoff` | layout to GDS, the whole sign-off and the own checks |
 | `make views` | hand-off views built so far: GDS, netlist, DEF, SDC, SPEF (LEF and Liberty views are still to come) |
 | `make equivalence-place` | placed netlist against the RTL |
