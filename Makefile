@@ -25,7 +25,7 @@ help:
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
 	@echo "make views           hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, DEF, SPEF, SDC)"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
-	@echo "make checks          own checks: mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
+	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
 	$(PYTHON) scripts/run_ci.py
@@ -81,11 +81,15 @@ SCAN_NETLIST ?= $(STITCHED_NETLIST)
 CLOCK_TREE_STAGE ?= $(FLOW_DIR)/7_clock_tree.odb
 CLOCK_TREE_DEF ?= $(FLOW_DIR)/7_clock_tree.def
 CLOCK_TREE_SPEF ?=
+ASSERTIONS_REPLACE ?=
 
-OWN_CHECKS := mode-switch reset-x scan-shift clock-tree utilization unpadded-path
+OWN_CHECKS := assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path
 .PHONY: checks $(OWN_CHECKS)
 
 checks: $(OWN_CHECKS)
+
+assertions:
+	$(PYTHON) scripts/check_assertions.py $(if $(ASSERTIONS_REPLACE),--replace $(ASSERTIONS_REPLACE))
 
 mode-switch: $(SWITCH_NETLIST)
 	$(PYTHON) scripts/check_mode_switch.py $(SWITCH_NETLIST)
