@@ -401,6 +401,8 @@ on the east edge, with ``err_flags`` beside them. Hit pins are on the west edge 
 APB pins use the north edge where the north row leaves it free, scan pins the south edge likewise. Channels between
 memories are at least 40 um, with soft blockages over their mouths.
 
-The power grid uses Metal1 followpins, Metal5 horizontal straps (also across the memories' Metal4 supply pins) and
-TopMetal1 vertical straps, which carry the block's power pins. TopMetal2 is left to the chip. Signals and clocks route
-on Metal1 to Metal5.
+The power grid uses Metal1 followpins and TopMetal1 vertical straps (4 um wide, every 75.6 um), which carry the
+block's power pins. Metal5 horizontal straps (2 um every 15 um) are placed only over the memories, across their Metal4
+supply pins. Over the standard cells the followpins are joined to TopMetal1 by via stacks, which keeps Metal5 free for
+signals and the clock trunk. The static drop is 0.04% of the supply without Metal5 straps there (run signoff-05).
+TopMetal2 is left to the chip. Signals and clocks route on Metal1 to Metal5.
