@@ -10,3 +10,5 @@ signoff-01,6e24086+,sign-off timing,0.766,0.0,0.057,,,,slack pass; electrical (r
 signoff-02,6e24086+,sign-off timing,0.649,0.0,0.063,,,,slack electrical clocks sdc constrained exceptions pass
 signoff-03,eb3f7d9,whole sign-off,0.649,0.0,0.057,0,0,2316676,layout of 08:32 before the scan output gates; failed gatesim power ir (scan_out in functional use) and electrical (7 pins on test_mode)
 signoff-04,eb3f7d9,gatesim power electrical slack,0.649,0.0,0.057,0,,2316676,layout with the scan output gates; all four pass; clock insertion 2.38 ns skew 0.51 ns by the own check
+route-03,3006449,detailed route,0.464,0.0,0.064,0,0,2320084,frozen core 2607.84 x 1629.18 um; rebuilt from a clean build folder; no overflow after 3 extra iterations
+signoff-05,eb4acd9,whole sign-off,0.454,0.0,0.063,0,0,2320084,29 passed; failed only the stale record row; IR 0.04% at strap crossings; power 82.2 mW; DRC 7176 s

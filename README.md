@@ -10,37 +10,52 @@ macros.
 ![Routed layout](doc/images/tsf_slice_routed.png)
 
 The picture is the routed design (six event buffers in a north and a south row, the two output buffers back to back
-at the east end), drawn by `make gds` at commit eb3f7d9 with the scan output gates.
+at the east end), drawn by `make gds` at commit 3006449 on the frozen outline.
 
 ## Status
 
-The design is **not signed off**. It is routed and streamed with no router violation. The first whole sign-off run
-ended SIGNOFF FAIL with 25 checks passed, DRC and LVS among them; its misses (gatesim, power, IR, electrical, from
-scan outputs that followed core registers) were fixed by gating the scan outputs, as four checks on the new layout
-show, and what is still open is in [signoff/pending](signoff/pending) and [runs/signoff-03.rst](runs/signoff-03.rst). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is
-frozen; a later RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off yet**. The whole sign-off run signoff-05 on the routed layout passed 29 checks, DRC and
+LVS among them, and failed only on a pending row that it had itself made stale (the record row, now removed); see
+[runs/signoff-05.rst](runs/signoff-05.rst). A second whole run on the same layout, with the testbench's `scan_hold`
+run added, is the run that decides sign-off. What is still open is listed in [signoff/pending](signoff/pending) and
+below. **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs a reason
+from a report, a review or a failing test.
 
 Frozen outline: die 2636.64 x 1659.42 um, core 2607.84 x 1629.18 um (core area 4.249 mm2), 52.0% utilization with
-scan flops at the floorplan and 53% placed.
+scan flops at the floorplan (0.5203 by the floorplan report) and 53.2% placed. The core size is fixed in
+`flow/settings.mk`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`) |
 | close to first record, every event, both modes | exactly 72 | 72 in every run | bench, every run that prints it |
 | unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path` |
-| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.649 / +0.057 ns | sign-off `slack`, runs signoff-03 and -04 |
-| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.38 / 2.36 ns | `make clock-tree` on the routed layout with extracted parasitics |
-| clock skew, memories included | at most 0.6 ns | 0.51 ns | `make clock-tree`, as above |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.454 / +0.063 ns | sign-off `slack`, run signoff-05 |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.485 / 2.464 ns | `make clock-tree` on the routed layout with extracted parasitics |
+| clock skew, memories included | at most 0.6 ns | 0.462 ns | `make clock-tree`, as above |
 | shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist |
-| static IR drop | at most 3% | 0.05% (fed over every TopMetal1 strap) | sign-off `ir`, run signoff-04 |
-| power, fast workload | | 83.2 mW | sign-off `power`, run signoff-04 |
-| cells | planned 64,000 (locked) | 57,390 synthesized, about 65,500 placed | synthesis and placement, ARRAY_DEPTH 8 |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants` |
+| static IR drop | at most 3% | 0.04%, fed at the chip's strap crossings | sign-off `ir`, run signoff-05 |
+| power, fast workload | | 82.2 mW | sign-off `power`, run signoff-05 |
+| DRC and LVS | clean | clean (DRC with the extra rules, 7,176 s) | sign-off `drc`, `lvs`, run signoff-05 |
+| cells | planned 64,000 (locked) | 57,414 synthesized, 65,497 placed, 69,818 routed without fill | sign-off `size`; placement and routing |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, `build/signoff/function` |
 | line and branch coverage | 90% | 100% / 100% | sign-off `coverage` |
 | scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist |
 
-The IR drop is fed over every TopMetal1 strap, which shows little; with the chip's real bump positions it will be
-higher. 
+Open items and weaknesses:
+
+- The equivalence of the routed netlist with the RTL by the project's own step (`make equivalence-route`) ends
+  without an answer: the clock tree's copies of the array clock gates leave 665 registers without a partner, and
+  the search runs out of its budget. The placed netlist is proved equal to the RTL in CI, and the sign-off's `rtl`
+  and `equiv` checks pass on the routed netlist.
+- Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
+  because the comparator banks load the mapped coordinates only with `mapped_valid`.
+- The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
+- The Liberty models leave out the exceptions that end at a clock, so they time the synchronized crossings more
+  tightly than the sign-off does.
+
+The block is one level, so flat timing across a hierarchy does not apply.
+
 ## Tools
 
 The sign-off is the machine's `signoff` command, which the project needs and never wraps: a result counts as signed
@@ -66,8 +81,9 @@ passed and failed steps.
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make synth floorplan scan pdn place stitch clock_tree global_route route gds` | layout stages, each saved under `build/flow` |
 | `make checks` | own checks: assertions, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
-| `make signoff` | layout to GDS, the whole sign-off and the own checks |
-| `make views` | hand-off views built so far: GDS, netlist, DEF, SDC, SPEF (LEF and Liberty views are still to come) |
+| `make signoff` | layout to GDS, equivalence of the routed netlist, the whole sign-off and the own checks |
+| `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF, SDC |
+| `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
 | `make equivalence-place` | placed netlist against the RTL |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
@@ -88,5 +104,3 @@ passed and failed steps.
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | CI driver and the project's own checks |
 | `runs/` | table of runs and records of the runs that decided something |
-
-The block is one level, so flat timing across a hierarchy does not apply.
