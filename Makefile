@@ -82,6 +82,7 @@ CLOCK_TREE_STAGE ?= $(FLOW_DIR)/7_clock_tree.odb
 CLOCK_TREE_DEF ?= $(FLOW_DIR)/7_clock_tree.def
 CLOCK_TREE_SPEF ?=
 ASSERTIONS_REPLACE ?=
+ASSERTIONS_PATCH ?=
 
 OWN_CHECKS := assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path
 .PHONY: checks $(OWN_CHECKS)
@@ -89,7 +90,8 @@ OWN_CHECKS := assertions mode-switch reset-x scan-shift clock-tree utilization u
 checks: $(OWN_CHECKS)
 
 assertions:
-	$(PYTHON) scripts/check_assertions.py $(if $(ASSERTIONS_REPLACE),--replace $(ASSERTIONS_REPLACE))
+	$(PYTHON) scripts/check_assertions.py $(if $(ASSERTIONS_REPLACE),--replace $(ASSERTIONS_REPLACE)) \
+		$(if $(ASSERTIONS_PATCH),--patch $(ASSERTIONS_PATCH))
 
 mode-switch: $(SWITCH_NETLIST)
 	$(PYTHON) scripts/check_mode_switch.py $(SWITCH_NETLIST)

@@ -5,6 +5,8 @@ flight, and memory enables while scan_en is high."""
 import argparse
 import os
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -15,15 +17,33 @@ TIME_LIMIT_S = 300
 ASSERTION = re.compile(r"tsf_assertions\.sv:\d+: (.*)$")
 
 
+def patched_copies(patch, folder):
+    """Copies of the RTL files that a unified diff names, with the diff applied."""
+    names = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)
+    if not names:
+        raise CheckError(f"{patch} names no file")
+    shutil.rmtree(folder, ignore_errors=True)
+    for name in names:
+        (folder / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, folder / name)
+    result = subprocess.run(["patch", "-p1", "-s", "-i", str(patch)], cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    return [folder / name for name in names]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--replace", nargs="*", default=[], help="files that replace RTL files of their name")
+    parser.add_argument("--patch", help="a change to the RTL, applied to copies of the files that it names")
     parser.add_argument("--work", default=ROOT / "build" / "checks" / NAME)
     arguments = parser.parse_args()
     work = Path(arguments.work).resolve()
     failed = []
     fired = 0
     try:
+        if arguments.patch:
+            arguments.replace += patched_copies(Path(arguments.patch).resolve(), work / "patched")
         bench = design()["bench"]
         # The bound modules come first, so that their time scale holds for the testbench behind them.
         files = kit_models() + rtl_files(existing(arguments.replace)) + existing(
@@ -54,7 +74,8 @@ def main():
     except CheckError as error:
         return report_error(NAME, error)
 
-    replaced = "".join(f" with {os.path.relpath(os.path.abspath(path), ROOT)}" for path in arguments.replace)
+    changes = [arguments.patch] if arguments.patch else arguments.replace
+    replaced = "".join(f" with {os.path.relpath(os.path.abspath(path), ROOT)}" for path in changes)
     figure = (f"{len(runs) - len(failed)} of {len(runs)} runs pass, {fired} assertions fired"
               f"{'; failed: ' + ', '.join(failed) if failed else ''} (RTL{replaced})")
     return report(NAME, not failed, figure)
