@@ -45,10 +45,12 @@ function:
 early: $(STITCHED_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/6_stitch.def -j $(THREADS) --out build/signoff/early
 
-# Whole sign-off from a clean checkout: layout to GDS, the command, then every own check on the final
-# layout. Both halves run even when the first fails, and the target fails if either did.
-signoff: $(FINAL_GDS) $(EQUIVALENCE_DIR)/route.pass
+# Whole sign-off from a clean checkout: layout to GDS, equivalence of the routed netlist, the command,
+# then every own check on the final layout. Each part runs even when one before it fails, and the
+# target fails if any did.
+signoff: $(FINAL_GDS)
 	status=0; \
+	$(MAKE) equivalence-route || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks SWITCH_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 		CLOCK_TREE_STAGE=$(ROUTED_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
