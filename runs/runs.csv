@@ -12,3 +12,5 @@ signoff-03,eb3f7d9,whole sign-off,0.649,0.0,0.057,0,0,2316676,layout of 08:32 be
 signoff-04,eb3f7d9,gatesim power electrical slack,0.649,0.0,0.057,0,,2316676,layout with the scan output gates; all four pass; clock insertion 2.38 ns skew 0.51 ns by the own check
 route-03,3006449,detailed route,0.464,0.0,0.064,0,0,2320084,frozen core 2607.84 x 1629.18 um; rebuilt from a clean build folder; no overflow after 3 extra iterations
 signoff-05,eb4acd9,whole sign-off,0.454,0.0,0.063,0,0,2320084,29 passed; failed only the stale record row; IR 0.04% at strap crossings; power 82.2 mW; DRC 7176 s
+checks-01,a7a5c7b,own checks on the routed layout,,,,,,,all seven pass: assertions 11/11; mode switch 4.158 ns and 180/180 at 72; reset-x 0 unknown; 16 chains; insertion 2.485/2.464 ns skew 0.462 ns; utilization 53.23%; unpadded 48 cycles
+signoff-06,34014da,whole sign-off,0.454,0.0,0.063,0,0,2320084,SIGNOFF PASS with 30 checks; same layout as signoff-05; scan_hold run added; DRC 7639 s

@@ -14,11 +14,11 @@ at the east end), drawn by `make gds` at commit 3006449 on the frozen outline.
 
 ## Status
 
-The design is **not signed off yet**. The whole sign-off run signoff-05 on the routed layout passed 29 checks, DRC and
-LVS among them, and failed only on a pending row that it had itself made stale (the record row, now removed); see
-[runs/signoff-05.rst](runs/signoff-05.rst). A second whole run on the same layout, with the testbench's `scan_hold`
-run added, is the run that decides sign-off. What is still open is listed in [signoff/pending](signoff/pending) and
-below. **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs a reason
+The sign-off command gives **SIGNOFF PASS**: the whole run signoff-06 on the routed layout passed all 30 checks that
+apply, DRC with the extra rules and LVS among them, in func_fast, func_slow and scan_shift at the slow, typical and
+fast corners ([runs/signoff-06.rst](runs/signoff-06.rst)). The project's own checks pass on the same layout (run
+checks-01). One own step is open and listed in [signoff/pending](signoff/pending): the equivalence of the routed
+netlist with the RTL ends without an answer (below). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs a reason
 from a report, a review or a failing test.
 
 Frozen outline: die 2636.64 x 1659.42 um, core 2607.84 x 1629.18 um (core area 4.249 mm2), 52.0% utilization with
@@ -30,27 +30,29 @@ scan flops at the floorplan (0.5203 by the floorplan report) and 53.2% placed. T
 | core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`) |
 | close to first record, every event, both modes | exactly 72 | 72 in every run | bench, every run that prints it |
 | unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path` |
-| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.454 / +0.063 ns | sign-off `slack`, run signoff-05 |
-| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.485 / 2.464 ns | `make clock-tree` on the routed layout with extracted parasitics |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.454 / +0.063 ns | sign-off `slack`, runs signoff-05 and -06 |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.485 / 2.464 ns | `make clock-tree` on the routed layout with extracted parasitics, run checks-01 |
 | clock skew, memories included | at most 0.6 ns | 0.462 ns | `make clock-tree`, as above |
-| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist |
-| static IR drop | at most 3% | 0.04%, fed at the chip's strap crossings | sign-off `ir`, run signoff-05 |
-| power, fast workload | | 82.2 mW | sign-off `power`, run signoff-05 |
-| DRC and LVS | clean | clean (DRC with the extra rules, 7,176 s) | sign-off `drc`, `lvs`, run signoff-05 |
+| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, run checks-01 |
+| static IR drop | at most 3% | 0.04%, fed at the chip's strap crossings | sign-off `ir`, runs signoff-05 and -06 |
+| power, fast workload | | 82.2 mW | sign-off `power`, runs signoff-05 and -06 |
+| DRC and LVS | clean | clean (DRC with the extra rules, 7,639 s) | sign-off `drc`, `lvs`, run signoff-06 |
 | cells | planned 64,000 (locked) | 57,414 synthesized, 65,497 placed, 69,818 routed without fill | sign-off `size`; placement and routing |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, `build/signoff/function` |
-| line and branch coverage | 90% | 100% / 100% | sign-off `coverage` |
-| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, run signoff-06 |
+| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, run signoff-06 |
+| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, run checks-01 |
 
 Open items and weaknesses:
 
 - The equivalence of the routed netlist with the RTL by the project's own step (`make equivalence-route`) ends
   without an answer: the clock tree's copies of the array clock gates leave 665 registers without a partner, and
-  the search runs out of its budget. The placed netlist is proved equal to the RTL in CI, and the sign-off's `rtl`
+  the search runs out of its budget in four runs with different settings (tools/README.rst). The placed netlist is proved equal to the RTL in CI, and the sign-off's `rtl`
   and `equiv` checks pass on the routed netlist.
 - Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
   because the comparator banks load the mapped coordinates only with `mapped_valid`.
 - The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
+- The worst setup path is an event buffer's read, and that memory's clock arrives after its read register's rather
+  than the planned 0.25 ns ahead; the path meets with 0.454 ns to spare.
 - The Liberty models leave out the exceptions that end at a clock, so they time the synchronized crossings more
   tightly than the sign-off does.
 
