@@ -114,3 +114,8 @@ min = 72
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 72
+
+# Outline frozen with the RTL: 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4375300
