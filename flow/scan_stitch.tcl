@@ -57,9 +57,10 @@ proc clock_root {inst} {
 }
 
 # Registers by domain
+# The spare flops stay off the chains.
 set domains {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] && ![string match spare_* [plain_name $inst]]} {
         dict lappend domains [clock_root $inst] $inst
     }
 }
@@ -227,7 +228,7 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv|tiehi|tielo)} $master]} {
+        if {![regexp {^sg13g2_(buf|inv|tiehi|tielo)} $master] || [string match spare_* [plain_name $inst]]} {
             continue
         }
         set net [[driver_of_inst $inst] getNet]

@@ -285,6 +285,8 @@ def check(layout, cells, settings, chains=False):
             ends[(inst, pin)] = net
     scan_count = 0
     for name, (master, *_) in layout["cells"].items():
+        if name.startswith("spare_"):
+            continue
         if re.fullmatch(r"sg13g2_sdfrbpq_\d", master):
             scan_count += 1
             driver, inversions = source(ends.get((name, "SCE")), layout, ends, outputs)
@@ -349,7 +351,8 @@ def scan_successors(net, layout, ends):
 
 def check_chains(layout, outputs, ends, count):
     misses = []
-    flops = {name for name, (master, *_) in layout["cells"].items() if re.fullmatch(r"sg13g2_sdfrbpq_\d", master)}
+    flops = {name for name, (master, *_) in layout["cells"].items()
+             if re.fullmatch(r"sg13g2_sdfrbpq_\d", master) and not name.startswith("spare_")}
     visited = set()
     lengths = {}
     for index in range(count):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Utilization of the placed design, standard cells and memories over the core area, against 52%."""
+"""Utilization of the placed design, standard cells and memories over the core area, against 52%. Spare cells are
+reported on their own and left out of the judged figure, because the outline was sized for the logic."""
 
 import argparse
 import os
@@ -33,10 +34,10 @@ def main():
         command = os.environ.get("OPENROAD", "openroad").split() + ["-exit", "-no_init",
                                                                     str(ROOT / "scripts" / "utilization.tcl")]
         output = run(command, os.path.join(os.path.abspath(arguments.work), "utilization.log"), TIME_LIMIT_S)
-        match = re.search(r"^UTILIZATION cells (\S+) macros (\S+) core (\S+) fill (\d+)$", output, re.M)
+        match = re.search(r"^UTILIZATION cells (\S+) spares (\S+) macros (\S+) core (\S+) fill (\d+)$", output, re.M)
         if not match:
             raise CheckError("no area line in the output")
-        cells, macros, core = (float(value) for value in match.group(1, 2, 3))
+        cells, spares, macros, core = (float(value) for value in match.group(1, 2, 3, 4))
         if core <= 0 or macros <= 0:
             raise CheckError(f"core area {core} um2 and memory area {macros} um2")
     except (CheckError, ValueError) as error:
@@ -45,8 +46,10 @@ def main():
     utilization = (cells + macros) / core
     passed = TARGET - BELOW <= utilization <= TARGET + ABOVE
     source = os.path.relpath(os.path.abspath(arguments.layout), ROOT)
+    with_spares = (cells + spares + macros) / core
     figure = (f"{100 * utilization:.2f}% (within {100 * (TARGET - BELOW):.1f}% to {100 * (TARGET + ABOVE):.1f}%): "
-              f"cells {cells:.0f} um2 and memories {macros:.0f} um2 over core {core:.0f} um2 ({source})")
+              f"cells {cells:.0f} um2 and memories {macros:.0f} um2 over core {core:.0f} um2 ({source}); "
+              f"{100 * with_spares:.2f}% with {spares:.0f} um2 of spare cells")
     return report(NAME, passed, figure)
 
 
