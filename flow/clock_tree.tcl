@@ -209,34 +209,82 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
     set_dont_touch [get_cells clock_trunk_buffer_$index]
 }
 
-# Memory clock branch
-# The memories' clock pins leave the registers' tree for a branch of their own, fed from the trunk
-# one buffer ahead of the tree's root, so that their clock can come early.
-set memories {}
-set memory_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend memories $inst
-        lappend memory_clock_pins {*}[get_pins "[plain_name $inst]/?_CLK"]
-    }
+# Memory clock branches
+# Each memory gets a branch of its own, taken off the trunk where the trunk passes closest to it and
+# carried by trunk-sized buffers to a driver beside its clock pins. The branches start ahead of the
+# registers' tree, so each memory clock comes early and is then delayed to its own target below.
+set trunk_y [lindex [[$block findInst clock_trunk_buffer_1] getLocation] 1]
+set taps [list [list $root_net $start_x [lindex [[$block findInst clock_trunk_buffer_1] getLocation] 0]]]
+for {set index 1} {$index < $trunk_count} {incr index} {
+    lappend taps [list [$block findNet clock_trunk_$index] \
+        [lindex [[$block findInst clock_trunk_buffer_$index] getLocation] 0] \
+        [lindex [[$block findInst clock_trunk_buffer_[expr {$index + 1}]] getLocation] 0]]
 }
-set last_trunk [$block findInst clock_trunk_buffer_$trunk_count]
-set memory_root [odb::dbInst_create $block $trunk_master memory_clock_root]
-[$memory_root findITerm A] connect [[$last_trunk findITerm A] getNet]
-set memory_clock_net [odb::dbNet_create $block memory_clock]
-[$memory_root findITerm X] connect $memory_clock_net
-lassign [$last_trunk getLocation] last_x last_y
-$memory_root setLocation $last_x [expr {$last_y + int(10 * $dbu)}]
-$memory_root setPlacementStatus PLACED
-foreach memory $memories {
-    foreach name {A_CLK B_CLK} {
-        set iterm [$memory findITerm $name]
-        $iterm disconnect
-        $iterm connect $memory_clock_net
+
+set memories {}
+set memory_drivers {}
+set branch_cells {}
+set branch_spacing [expr {int($::env(CTS_TRUNK_SPACING) * $dbu)}]
+set driver_offset [expr {int(15 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    lappend memories $inst
+    set name [string map {/ _} [plain_name $inst]]
+    set pin_boxes [lmap pin {A_CLK B_CLK} { [$inst findITerm $pin] getBBox }]
+    set pin_x [expr {([[lindex $pin_boxes 0] xMin] + [[lindex $pin_boxes 1] xMax]) / 2}]
+    set pin_y [[lindex $pin_boxes 0] yMin]
+    set macro_box [$inst getBBox]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set end_y [expr {[$macro_box yMin] - $driver_offset}]
+    } else {
+        set end_y [expr {[$macro_box yMax] + $driver_offset}]
+    }
+
+    # Tap on the trunk span above or below the pins, or the nearest end of the last span
+    set tap [lindex $taps end]
+    foreach candidate $taps {
+        lassign $candidate net from to
+        if {$pin_x >= $from && $pin_x <= $to} {
+            set tap $candidate
+            break
+        }
+    }
+    lassign $tap tap_net from to
+    set start_branch_x [expr {min(max($pin_x, $from), $to)}]
+    set start_branch_y [expr {$end_y < $trunk_y ? $trunk_y - $driver_offset : $trunk_y + $driver_offset}]
+
+    # Buffers at equal steps along the path, up from the trunk and then across, the last beside the pins
+    set rise [expr {abs($end_y - $start_branch_y)}]
+    set run [expr {abs($pin_x - $start_branch_x)}]
+    set stages [expr {max(1, int(ceil(double($rise + $run) / $branch_spacing)))}]
+    set net $tap_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {double($rise + $run) * $stage / $stages}]
+        if {$along <= $rise} {
+            set x $start_branch_x
+            set y [expr {$start_branch_y + ($end_y > $start_branch_y ? 1 : -1) * $along}]
+        } else {
+            set x [expr {$start_branch_x + ($pin_x > $start_branch_x ? 1 : -1) * ($along - $rise)}]
+            set y $end_y
+        }
+        set buffer [odb::dbInst_create $block $trunk_master ${name}_clock_branch_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_clock_$stage]
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend branch_cells ${name}_clock_branch_$stage
+    }
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set memory_drivers [plain_name $inst] [list $buffer [$tap_net getName] $stages]
 }
 detailed_placement
-set_dont_touch [get_cells memory_clock_root]
 
 # Trees
 # Leaves drive at most eight pins, the fanout limit of the cell library. The tree builder prices
@@ -251,7 +299,7 @@ set_wire_rc -clock -layer $::env(CTS_TRUNK_LAYER)
 estimate_parasitics -placement
 set apb_clock_net [[[$block findInst {u_apb\/u_clock_select\/u_cell}] findITerm X] getNet]
 clock_tree_synthesis \
-    -clk_nets [list [$centre_net getName] memory_clock [$apb_clock_net getName] clk_bx3 clk_bx2 scan_clk pclk] \
+    -clk_nets [list [$centre_net getName] [$apb_clock_net getName] clk_bx3 clk_bx2 scan_clk pclk] \
     -sink_clustering_size $leaf_size \
     -max_skew $::env(CTS_MAX_SKEW) \
     -apply_ndr none
@@ -306,39 +354,96 @@ set_dont_use {
 }
 estimate_parasitics -placement
 
-# Memory clocks padded to their lead
-# Each memory clock pin gets buffers in front of it until its clock arrives no more than the lead
-# ahead of the flops' mean.
+# Memory clocks delayed to their lead
+# Each memory's target lies the lead ahead of the mean clock of the registers that exchange data with
+# it, so that its read data leaves early and its inputs keep their hold. Delay cells and buffers,
+# largest first, fill the gap in front of the branch's last buffer without passing the target.
 proc late_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene func_fast_slow -digits 4 $pin]
     regexp {\(core_clk \^\) r [-0-9.]+:([0-9.]+)} $text -> late
     return $late
 }
 
-set memory_pin_names [lmap pin $memory_clock_pins { get_full_name $pin }]
-set flop_arrivals {}
-foreach {pin late} [clock_arrivals func_fast_slow core_clk] {
-    if {$pin ni $memory_pin_names} {
-        lappend flop_arrivals $late
+set register_arrivals [clock_arrivals func_fast_slow core_clk]
+set latest_register 0.0
+dict for {pin late} $register_arrivals {
+    if {![string match *_CLK $pin]} {
+        set latest_register [expr {max($latest_register, $late)}]
     }
 }
-set memory_target [expr {[mean $flop_arrivals] - $::env(CTS_MEMORY_LEAD)}]
 set memory_report [open $::env(REPORTS_DIR)/memory_clocks.rpt w]
-puts $memory_report [format "flop mean %.3f ns, memory target %.3f ns, func_fast at the slow corner" [mean $flop_arrivals] $memory_target]
-foreach pin $memory_clock_pins {
-    set name [get_full_name $pin]
-    set start [late_arrival $pin]
-    set pads 0
-    while {[late_arrival $pin] < $memory_target - $::env(CTS_MEMORY_PAD_STEP)} {
-        set cell [insert_buffer -buffer_cell $::env(CTS_MEMORY_PAD_CELL) -load_pins $pin \
-            -buffer_name [string map {/ _} $name]_pad_$pads -net_name [string map {/ _} $name]_padded_$pads]
-        set_dont_touch $cell
-        incr pads
+puts $memory_report [format "%-28s %-14s %6s %9s %8s %8s %8s %8s  %s" memory tap stages registers mean target before after "delay cells"]
+dict for {memory driver_entry} $memory_drivers {
+    lassign $driver_entry driver tap stages
+    set inputs {}
+    foreach pin [get_pins -filter "direction == input" $memory/*] {
+        if {![string match *_CLK [get_full_name $pin]]} {
+            lappend inputs $pin
+        }
+    }
+    set partners {}
+    foreach pin [concat [get_fanin -to $inputs -flat -startpoints_only] \
+                        [get_fanout -from [get_pins -filter "direction == output" $memory/*] -flat -endpoints_only]] {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        set clock_pin "[get_full_name $cell]/CLK"
+        if {[dict exists $register_arrivals $clock_pin]} {
+            dict set partners $clock_pin [dict get $register_arrivals $clock_pin]
+        }
+    }
+    if {![dict size $partners]} {
+        error "no registers exchange data with $memory"
+    }
+    set partner_mean [mean [dict values $partners]]
+    # The spread over all sinks, memories included, must stay within the skew limit.
+    set floor [expr {$latest_register - $::env(CTS_MEMORY_SPREAD)}]
+    set target [expr {max($partner_mean - $::env(CTS_MEMORY_LEAD), $floor)}]
+    set memory_pin $memory/A_CLK
+    set driver_input [get_pins "[plain_name $driver]/A"]
+    set start [late_arrival $memory_pin]
+    set delays {}
+    set delay_cells {}
+    foreach master $::env(CTS_MEMORY_DELAY_CELLS) {
+        while {1} {
+            set count [llength $delays]
+            set cell [insert_buffer -buffer_cell $master -load_pins $driver_input \
+                -buffer_name [string map {/ _} $memory]_clock_delay_$count -net_name [string map {/ _} $memory]_clock_delayed_$count]
+            estimate_parasitics -placement
+            if {[late_arrival $memory_pin] <= $target} {
+                lappend delays $master
+                lappend delay_cells $cell
+                continue
+            }
+            # One step too far: the cell comes out again and a smaller one is tried.
+            set name [get_full_name $cell]
+            remove_buffers $cell
+            if {[llength [get_cells -quiet $name]]} {
+                error "delay cell $name of $memory not removed"
+            }
+            estimate_parasitics -placement
+            break
+        }
+    }
+    while {[late_arrival $memory_pin] < $floor} {
+        set count [llength $delays]
+        set master [lindex $::env(CTS_MEMORY_DELAY_CELLS) end]
+        lappend delay_cells [insert_buffer -buffer_cell $master -load_pins $driver_input \
+            -buffer_name [string map {/ _} $memory]_clock_delay_$count -net_name [string map {/ _} $memory]_clock_delayed_$count]
+        lappend delays $master
         estimate_parasitics -placement
     }
-    puts $memory_report [format "%-36s %.3f ns before, %.3f ns after %d buffers" $name $start [late_arrival $pin] $pads]
+    foreach cell $delay_cells {
+        set_dont_touch $cell
+    }
+    puts $memory_report [format "%-28s %-14s %6d %9d %8.3f %8.3f %8.3f %8.3f  %s" $memory $tap $stages \
+        [dict size $partners] $partner_mean $target $start [late_arrival $memory_pin] [join $delays]]
 }
+puts $memory_report [format "\nLatest register %.3f ns. Late arrivals in ns at the memory's A_CLK and at the clock pins of the registers that drive its inputs or take its outputs, func_fast at the slow corner." $latest_register]
 close $memory_report
+foreach cell $branch_cells {
+    set_dont_touch [get_cells $cell]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -365,9 +470,12 @@ estimate_parasitics -placement
 report_clock_trees $::env(REPORTS_DIR)/clock_tree.rpt {core_clk pclk scan_clk}
 
 # Repair
+# CLOCK_TREE_REPAIR = 0 leaves the misses in, for a trial of the post-route ECO stage.
 add_memory_hold_margin $::env(MEMORY_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(CLOCK_TREE_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -31,12 +31,13 @@ CTS_LEAF_SIZE = 8
 CTS_GATE_LEAF_SIZE = 3
 CTS_MAX_SKEW = 0.2
 CTS_MEMORY_LEAD = 0.25
-CTS_MEMORY_PAD_CELL = sg13g2_buf_2
-CTS_MEMORY_PAD_STEP = 0.05
+CTS_MEMORY_SPREAD = 0.5
+CTS_MEMORY_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 CTS_BALANCE_CELL = sg13g2_dlygate4sd3_1
 CTS_BALANCE_STEP = 0.3
 
-# Repair after the clock tree
+# Repair after the clock tree and on the global routes
+CLOCK_TREE_REPAIR = 1
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.05
 MEMORY_HOLD_MARGIN = 0.1
