@@ -1,9 +1,8 @@
-# Detailed routing, antennas, fill and the final views
+# Detailed routing, antennas and fill
 source flow/read_libraries.tcl
 
 read_db $::env(RESULTS_DIR)/8_global_route.odb
 source flow/read_scenes.tcl
-source flow/clock_report.tcl
 set ::clock_tree_built 1
 read_modes
 source $platform/setRC.tcl
@@ -26,9 +25,6 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt] > 0 && $ant
     incr antenna_rounds
 }
 
-# The netlist leaves out the fill cells, which hold no logic.
-write_verilog $::env(RESULTS_DIR)/final.v
-
 # Fill
 # Plain fill cells only: the decap cells of this library break Metal1 spacing (M1.b).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -39,21 +35,7 @@ set channel [open $::env(REPORTS_DIR)/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 
-# Views
-# The database and DEF are written before extraction, which leaves the router's patches out.
 write_db $::env(RESULTS_DIR)/9_route.odb
-write_def $::env(RESULTS_DIR)/final.def
-
-extract_parasitics -for_timing
-set report $::env(REPORTS_DIR)/route.timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_tns -max -digits 3 >> $report
-report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
-report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/route.paths.rpt
-report_clock_trees $::env(REPORTS_DIR)/route.clock_tree.rpt {core_clk pclk scan_clk}
-report_design_area > $::env(REPORTS_DIR)/route.area.rpt
 
 set summary [open $::env(REPORTS_DIR)/route.summary.rpt w]
 puts $summary "router violations $violations"

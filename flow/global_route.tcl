@@ -31,13 +31,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $::env(REPORTS_DIR)/global_route.before.rpt
 report_worst_slack -min -digits 3 >> $::env(REPORTS_DIR)/global_route.before.rpt
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
-global_route -end_incremental
+# GLOBAL_ROUTE_REPAIR = 0 leaves the misses in, for a trial of the post-route ECO stage.
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+}
 
 # Antennas found on the routes get diodes before detailed routing.
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)

@@ -38,6 +38,7 @@ CTS_BALANCE_STEP = 0.3
 
 # Repair after the clock tree and on the global routes
 CLOCK_TREE_REPAIR = 1
+GLOBAL_ROUTE_REPAIR = 1
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.05
 MEMORY_HOLD_MARGIN = 0.1

@@ -10,7 +10,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_corner.lib
 read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
 
-read_db $::env(RESULTS_DIR)/9_route.odb
+read_db $::env(RESULTS_DIR)/10_eco.odb
 read_spef $::env(VIEW_SPEF)
 
 # The ports are left undriven, because the chip's own drivers are timed at the top and the
