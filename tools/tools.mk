@@ -28,16 +28,19 @@ include flow/settings.mk
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_CHANNEL MACRO_HALO \
 	CHANNEL_MOUTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_PLAIN_INSTANCES
 SCAN_SETTINGS := SCAN_PLAIN_INSTANCES
-PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPARE_GROUPS SPARE_FLOP_EVERY SPARE_BIN_COLUMNS SPARE_BIN_ROWS
 STITCH_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
 CLOCK_TREE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_MUX_INSET CTS_TRUNK_CELL CTS_TRUNK_SPACING \
 	CTS_TRUNK_LAYER CTS_LEAF_SIZE CTS_GATE_LEAF_SIZE CTS_MAX_SKEW CTS_BALANCE_CELL CTS_BALANCE_STEP \
-	CTS_MEMORY_LEAD CTS_MEMORY_PAD_CELL CTS_MEMORY_PAD_STEP SETUP_MARGIN HOLD_MARGIN MEMORY_HOLD_MARGIN
+	CTS_MEMORY_LEAD CTS_MEMORY_SPREAD CTS_MEMORY_DELAY_CELLS SETUP_MARGIN HOLD_MARGIN MEMORY_HOLD_MARGIN CLOCK_TREE_REPAIR
 GLOBAL_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT_METAL2 GRT_ADJUSTMENT_METAL3 \
-	GRT_ADJUSTMENT_UPPER ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN MEMORY_HOLD_MARGIN
+	GRT_ADJUSTMENT_UPPER ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN MEMORY_HOLD_MARGIN GLOBAL_ROUTE_REPAIR
 ROUTE_SETTINGS := ANTENNA_MARGIN MEMORY_HOLD_MARGIN
+# The layout tool's hold repair pads only the ends that miss, so a small ECO stays small.
+ECO_HOLD_OPTIONS := -hold_missed_only
+ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN MEMORY_HOLD_MARGIN ECO_HOLD_OPTIONS
 export $(sort $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(STITCH_SETTINGS) $(CLOCK_TREE_SETTINGS) \
-	$(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS))
+	$(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 # The values of a stage's settings, for its stamp, so that a new setting of a later stage
 # leaves the earlier ones alone.
@@ -61,10 +64,11 @@ STITCHED_NETLIST := $(FLOW_DIR)/6_stitch.v
 CLOCK_TREE_DB := $(FLOW_DIR)/7_clock_tree.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/8_global_route.odb
 ROUTED_DB := $(FLOW_DIR)/9_route.odb
+ECO_DB := $(FLOW_DIR)/10_eco.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 FINAL_GDS := $(FLOW_DIR)/final.gds
-ROUTED_PICTURE := $(FLOW_REPORTS)/9_route.png
+ROUTED_PICTURE := $(FLOW_REPORTS)/10_eco.png
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -99,7 +103,7 @@ define run_layout
 	$(LAYOUT_ENV) $(LAYOUT) -exit $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place stitch clock_tree global_route route gds equivalence-place equivalence-route FORCE
+.PHONY: synth floorplan scan pdn place stitch clock_tree global_route route eco gds equivalence-place equivalence-route FORCE
 FORCE:
 
 # Synthesis
@@ -181,22 +185,32 @@ $(STAMPS)/global_route.sha256: $(CLOCK_TREE_DB) FORCE
 $(GLOBAL_ROUTE_DB): $(STAMPS)/global_route.sha256
 	$(call run_layout,flow/global_route.tcl,8_global_route)
 
-# Detailed routing, antennas, fill and the final DEF and netlist, drawn by OpenROAD
+# Detailed routing, antennas and fill
 route: $(ROUTED_DB)
 
 $(STAMPS)/route.sha256: $(GLOBAL_ROUTE_DB) FORCE
-	$(call content_stamp,$@,$(GLOBAL_ROUTE_DB) flow/detailed_route.tcl flow/picture.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),$(LAYOUT_ENV) $(call settings_words,$(ROUTE_SETTINGS)))
+	$(call content_stamp,$@,$(GLOBAL_ROUTE_DB) flow/detailed_route.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),$(LAYOUT_ENV) $(call settings_words,$(ROUTE_SETTINGS)))
 
 $(ROUTED_DB): $(STAMPS)/route.sha256
 	$(call run_layout,flow/detailed_route.tcl,9_route)
+
+# Post-route ECO on the extracted parasitics, and the final DEF and netlist, drawn by OpenROAD.
+# With nothing to repair the database passes through unchanged.
+eco: $(ECO_DB)
+
+$(STAMPS)/eco.sha256: $(ROUTED_DB) FORCE
+	$(call content_stamp,$@,$(ROUTED_DB) flow/eco.tcl flow/picture.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),$(LAYOUT_ENV) $(call settings_words,$(ECO_SETTINGS)))
+
+$(ECO_DB): $(STAMPS)/eco.sha256
+	$(call run_layout,flow/eco.tcl,10_eco)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
-		$(LAYOUT_PICTURE) -exit flow/picture.tcl > $(FLOW_LOGS)/9_route_picture.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/9_route_picture.log; exit 1; }
+		$(LAYOUT_PICTURE) -exit flow/picture.tcl > $(FLOW_LOGS)/10_eco_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/10_eco_picture.log; exit 1; }
 
 # GDS of the routed DEF with the cells' and memories' layouts
 gds: $(FINAL_GDS)
 
-$(STAMPS)/gds.sha256: $(ROUTED_DB) FORCE
+$(STAMPS)/gds.sha256: $(ECO_DB) FORCE
 	$(call content_stamp,$@,$(FINAL_DEF) flow/stream.py $(STREAM_LEFS) $(STREAM_CELLS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(STREAM),$(STREAM_EMPTY_CELLS))
 
 $(FINAL_GDS): $(STAMPS)/gds.sha256
@@ -256,7 +270,7 @@ $(EQUIVALENCE_DIR)/place.pass: $(STAMPS)/equivalence-place.sha256
 # Routed netlist, compared in functional mode with the stitched scan outputs taken off
 equivalence-route: $(EQUIVALENCE_DIR)/route.pass
 
-$(STAMPS)/equivalence-route.sha256: $(ROUTED_DB) FORCE
+$(STAMPS)/equivalence-route.sha256: $(ECO_DB) FORCE
 	$(call content_stamp,$@,$(FINAL_NETLIST) $(RTL_FILES) $(SYNTH_STAGES)/ladder.txt $(LIBERTY_SLOW),$(EQUIVALENCE),$(RTL_INCLUDES) scan_out)
 
 $(EQUIVALENCE_DIR)/route.pass: $(STAMPS)/equivalence-route.sha256

@@ -1,5 +1,5 @@
 # Hand-off views that the layout tool writes from the routed database: the LEF abstract, and a
-# Liberty timing model for each mode at each corner, each in a session of its own.
+# Liberty timing model and an SDC for each mode at each corner, each in a session of its own.
 VIEW_DIR := build/views
 VIEW_MODES := func_fast func_slow scan_shift
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -10,13 +10,13 @@ VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 VIEW_SPEF_DIR ?= build/signoff/parasitics/parasitics
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef)
 
-$(VIEW_LEF): $(ROUTED_DB) flow/abstract.tcl
+$(VIEW_LEF): $(ECO_DB) flow/abstract.tcl
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) VIEW_LEF=$@ $(LAYOUT) -exit flow/abstract.tcl > $(FLOW_LOGS)/view_lef.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/view_lef.log; exit 1; }
 
 define timing_view_rule
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ROUTED_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl $(SDC_FILES)
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
 		VIEW_REPORT=$(VIEW_DIR)/$(TOP)_$(1)_$(2).paths.rpt VIEW_LIBERTY=$$@.new \
@@ -26,3 +26,34 @@ $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ROUTED_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/t
 	mv $$@.new $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view_rule,$(mode),$(corner)))))
+
+# Hand-off SDC of each mode at each corner, written from the working SDC as the layout tool resolves
+# it on the routed layout. The reference registers of the port budgets differ between corners, so
+# each corner has its own file.
+SDC_HELPER := $(wildcard /opt/signoff/sdc.tcl)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_THREADS ?= 4
+
+define handoff_sdc_rule
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/handoff_sdc.tcl $(SDC_FILES) $(SDC_HELPER)
+	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
+	RESULTS_DIR=$(FLOW_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
+		HANDOFF_SDC=$$@.new THREADS=$(HANDOFF_THREADS) \
+		$(LAYOUT) -exit flow/handoff_sdc.tcl > $(FLOW_LOGS)/view_$(1)_$(2)_sdc.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/view_$(1)_$(2)_sdc.log; exit 1; }
+	grep -q '^set_propagated_clock' $$@.new || { echo "$$@: no propagated clocks in the hand-off SDC"; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+views: $(VIEW_SDC)
+
+# Port-path slacks with the hand-off SDCs against the working ones, each mode at each corner.
+# HANDOFF_SDC_EDIT="MODE CORNER SED" times one hand-off SDC as a sed script changes it.
+HANDOFF_SDC_EDIT ?=
+HANDOFF_CHECK_DIR ?= build/checks/handoff-sdc
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(VIEW_SDC)
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_handoff_sdc.py --views $(VIEW_DIR) --results $(FLOW_DIR) \
+		--spef-dir $(VIEW_SPEF_DIR) --threads $(HANDOFF_THREADS) \
+		--work $(HANDOFF_CHECK_DIR) $(if $(HANDOFF_SDC_EDIT),--edit $(HANDOFF_SDC_EDIT))

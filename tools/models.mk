@@ -1,0 +1,33 @@
+# Each Liberty timing model against the flat timing of the routed layout: every port's setup and hold,
+# and its clock-to-output delays, with the same constraints and parasitics, one mode and corner a session.
+MODEL_CHECK_DIR ?= build/checks/timing-models
+MODEL_FLAT := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(TOP)_$(mode)_$(corner).csv))
+
+define port_timing_rule
+$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl $(SDC_FILES)
+	@mkdir -p $(MODEL_CHECK_DIR) $(FLOW_LOGS)
+	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef PORT_TIMING=$$@ \
+		$(LAYOUT) -exit flow/port_timing.tcl > $(FLOW_LOGS)/port_timing_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/port_timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing_rule,$(mode),$(corner)))))
+
+# The output load and the cell derates are those of the common constraints, because the model is timed
+# at the top as a cell under them. The reset crossings' bounds are left out of the models, so rst_n and
+# presetn are listed apart and not compared.
+MODEL_CHECK_FLAGS ?= --tolerance 0.005 --load 0.020 --derate 0.95 1.05 --exclude rst_n --exclude presetn
+
+# MODEL_EDIT="MODE CORNER SED" checks a copy of one model as a sed script changes it.
+MODEL_EDIT ?=
+MODEL_EDITED := $(word 1,$(MODEL_EDIT))_$(word 2,$(MODEL_EDIT))
+model_under_check = $(if $(filter $(1)_$(2),$(MODEL_EDITED)),$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).edited.lib,$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib)
+MODEL_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_under_check,$(mode),$(corner)) $(MODEL_CHECK_DIR)/$(TOP)_$(mode)_$(corner).csv))
+
+.PHONY: check-models
+check-models: $(VIEW_LIBERTY) $(MODEL_FLAT)
+ifneq ($(MODEL_EDIT),)
+	sed -f $(word 3,$(MODEL_EDIT)) $(VIEW_DIR)/$(TOP)_$(MODEL_EDITED).lib > $(MODEL_CHECK_DIR)/$(TOP)_$(MODEL_EDITED).edited.lib
+	! cmp -s $(VIEW_DIR)/$(TOP)_$(MODEL_EDITED).lib $(MODEL_CHECK_DIR)/$(TOP)_$(MODEL_EDITED).edited.lib \
+		|| { echo "$(word 3,$(MODEL_EDIT)) leaves the model unchanged"; exit 1; }
+endif
+	$(PYTHON) scripts/check_timing_models.py $(MODEL_CHECK_FLAGS) $(MODEL_PAIRS)
