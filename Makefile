@@ -10,6 +10,9 @@ CONFIG := signoff/tsf_slice.toml
 
 include tools/tools.mk
 include tools/views.mk
+include tools/models.mk
+include tools/equivalence.mk
+include tools/eco_demo.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources
@@ -21,9 +24,13 @@ help:
 	@echo "make function        sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth floorplan scan pdn place    layout stages, each saved under build/flow"
 	@echo "make equivalence-place placed netlist against the RTL"
+	@echo "make equivalence-route-place  routed netlist against the placed one, chaining to the RTL"
+	@echo "make eco             post-route ECO stage (make eco-demo shows it on a routed layout with misses)"
 	@echo "make early           sign-off's early check of the placed and stitched design"
 	@echo "make check-floorplan floorplan and scan targets of the placed design"
-	@echo "make views           hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, DEF, SPEF, SDC)"
+	@echo "make views           hand-off views (GDS, LEF, Liberty and SDC for each mode and corner, netlist, DEF, SPEF)"
+	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
+	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
@@ -46,15 +53,16 @@ early: $(STITCHED_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/6_stitch.def -j $(THREADS) --out build/signoff/early
 
 # Whole sign-off from a clean checkout: layout to GDS, equivalence of the routed netlist, the command,
-# then every own check on the final layout. Each part runs even when one before it fails, and the
+# then every own check on the final layout and on the hand-off views made from it. Each part runs even when one before it fails, and the
 # target fails if any did.
 signoff: $(FINAL_GDS)
 	status=0; \
-	$(MAKE) equivalence-route || status=1; \
+	$(MAKE) equivalence-route-place || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) -k checks SWITCH_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
-		CLOCK_TREE_STAGE=$(ROUTED_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
+		CLOCK_TREE_STAGE=$(ECO_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) -k check-handoff-sdc check-models VIEW_SPEF_DIR=build/signoff/full/parasitics || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF and SDC.
@@ -64,7 +72,7 @@ $(VIEW_SPEF) &: $(FINAL_GDS)
 	test -s $(word 1,$(VIEW_SPEF)) && test -s $(word 2,$(VIEW_SPEF))
 
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBERTY)
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/*.sdc $(VIEW_DIR)/
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(VIEW_DIR)/
 	cp $(VIEW_SPEF) $(VIEW_DIR)/
 
 # Supply feed points for the IR drop check, where the chip's straps are expected to join ours

@@ -1,0 +1,127 @@
+# Flat port timing of one mode at one corner, in the terms of the Liberty view
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set_thread_count 4
+
+# Libraries, layout and parasitics, as for the view
+set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
+
+read_db $::env(RESULTS_DIR)/10_eco.odb
+read_spef $::env(VIEW_SPEF)
+
+# The view is written without the ports' drivers, so they are left out here as well.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/tsf_slice_$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+read_spef $::env(VIEW_SPEF)
+
+# Source port of each clock
+# A generated clock counts from the port of its master, which the model names as related pin.
+# write_sdc is the only public place where that master shows.
+set sdc_copy [file rootname $::env(PORT_TIMING)].sdc
+write_sdc $sdc_copy
+set source_port {}
+foreach clock [all_clocks] {
+    dict set source_port [get_name $clock] [get_full_name [get_property $clock sources]]
+}
+set stream [open $sdc_copy r]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^create_generated_clock -name (\S+) -source \[get_ports \{([^\}]+)\}\]} $line -> name port]} {
+        dict set source_port $name $port
+    }
+}
+close $stream
+
+proc edge_name {mark} { expr {$mark in {^ rise r} ? "rise" : "fall"} }
+
+# Each path end as one row
+proc write_end {stream port direction transition end} {
+    global source_port
+    set role [$end check_role]
+    set points [get_property $end points]
+    set arrival [get_property $end arrival]
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set exception [$end is_path_delay]
+    set slack [format %.5f [get_property $end slack]]
+    set required [format %.5f [get_property $end required]]
+
+    if {$direction eq "input"} {
+        set clock [get_name [get_property $end endpoint_clock]]
+        set edge [edge_name [[$end target_clk_edge] transition]]
+        set start [get_property [lindex $points 0] arrival]
+        set data [expr {$arrival - $start}]
+        set latency [expr {[$end target_clk_delay] * 1e9}]
+        set margin [expr {[$end margin] * 1e9}]
+
+        # A bound with -ignore_clock_latency drops the clock from the check, while the model keeps
+        # it: the figure then takes the clock pin's own latency, and the bound stays in required.
+        if {$exception} {
+            set side [expr {[regexp {setup|recovery} $role] ? "min" : "max"}]
+            set clock_pin [get_property $end endpoint_clock_pin]
+            set edge_time [lindex [[get_clocks $clock] waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+            set latency [expr {[get_property $clock_pin arrival_${side}_$edge] - $edge_time * 1e9}]
+        }
+        if {[regexp {setup|recovery} $role]} {
+            set kind setup
+            set value [expr {$data - $latency + $margin}]
+        } elseif {[regexp {hold|removal} $role]} {
+            set kind hold
+            set value [expr {$latency - $data + $margin}]
+        } else {
+            error "$port: path end of role '$role' at $endpoint"
+        }
+        puts $stream [join [list $port input $kind [dict get $source_port $clock] $edge $transition [format %.5f $value] \
+            $exception $endpoint [format %.5f $data] [format %.5f $margin] [format %.5f $latency] $required $slack $role] ,]
+    } else {
+        set clock [get_name [get_property $end startpoint_clock]]
+        if {![regexp { (\S+) ([\^v]) crpr_pin } [[$end path] tag] -> tag_clock mark]} {
+            error "$port: no launch edge in the tag '[[$end path] tag]'"
+        }
+        set edge [edge_name $mark]
+        set launch [lindex [[get_clocks $tag_clock] waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+        set value [expr {$arrival - $launch * 1e9}]
+        set kind [expr {[regexp {setup} $role] ? "clock_to_output_max" : "clock_to_output_min"}]
+        puts $stream [join [list $port output $kind [dict get $source_port $clock] $edge $transition [format %.5f $value] \
+            $exception $endpoint "" "" "" $required $slack $role] ,]
+    }
+}
+
+# Figures of every path end at every port
+set stream [open $::env(PORT_TIMING).new w]
+puts $stream "# mode $mode corner $corner database $::env(RESULTS_DIR)/10_eco.odb spef $::env(VIEW_SPEF)"
+puts $stream "port,direction,kind,clock,edge,transition,value_ns,exception,endpoint,data_ns,margin_ns,latency_ns,required_ns,slack_ns,role"
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+    if {$port in $clock_ports} {
+        puts $stream "$port,clock,,,,,,,,,,,,,"
+        continue
+    }
+    puts $stream "$port,input,,,,,,,,,,,,,"
+    foreach transition {rise fall} {
+        foreach end [find_timing_paths -${transition}_from [get_ports $port] -path_delay min_max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            write_end $stream $port input $transition $end
+        }
+    }
+}
+foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
+    puts $stream "$port,output,,,,,,,,,,,,,"
+    foreach clock [all_clocks] {
+        foreach transition {rise fall} {
+            foreach end [find_timing_paths -from $clock -${transition}_to [get_ports $port] -path_delay min_max \
+                    -group_path_count 4 -endpoint_path_count 2] {
+                write_end $stream $port output $transition $end
+            }
+        }
+    }
+}
+close $stream
+file rename -force $::env(PORT_TIMING).new $::env(PORT_TIMING)
