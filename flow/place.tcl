@@ -126,7 +126,7 @@ foreach bin [lsort -dictionary [dict keys $bin_groups]] {
         set ties 0
         for {set first 0} {$first < [llength $low_pins]} {incr first $tie_fanout} {
             set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${group}_low_$ties]
-            set net [odb::dbNet_create $block spare_${group}_low_$ties]
+            set net [odb::dbNet_create $block spare_${group}_zero_$ties]
             [$tie findITerm L_LO] connect $net
             foreach iterm [lrange $low_pins $first [expr {$first + $tie_fanout - 1}]] {
                 $iterm connect $net
@@ -136,7 +136,7 @@ foreach bin [lsort -dictionary [dict keys $bin_groups]] {
         }
         if {[llength $high_pins]} {
             set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_${group}_high]
-            set net [odb::dbNet_create $block spare_${group}_high]
+            set net [odb::dbNet_create $block spare_${group}_one]
             [$tie findITerm L_HI] connect $net
             foreach iterm $high_pins {
                 $iterm connect $net
