@@ -12,11 +12,39 @@ enter on the west edge next to each other. Only one of them drives the core at a
 asynchronous to both. ``scan_clk`` is used only with ``test_mode`` high.
 
 The port budgets are counted from the mean arrival of ``core_clk`` at the slice's registers, not from the clock pins.
-The timing model carries the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (at most 2.7 ns at the
-slow corner, clock mux included). The chip's clock tree must therefore deliver ``clk_bx3`` and ``clk_bx2`` to the
-slice's pins early by that insertion, so that the slice's registers are clocked together with the hit senders and the
-segment merger. A tree that delivers the same edge to the slice's pin as to the senders leaves the slice's hold margin
-larger and its setup margin smaller by the insertion delay. The same holds for ``pclk`` and the APB requester.
+The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.4 to 2.5 ns at the
+slow corner and about 1.0 ns at the fast corner, clock mux included). The chip's clock tree should therefore deliver
+``clk_bx3`` and ``clk_bx2`` to the slice's pins early by that insertion, so that the slice's registers are clocked
+together with the hit senders and the segment merger.
+
+A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
+opposite directions at the two sides of the slice. The figures below are read from the func_fast models at a load of
+0.020 pF (func_slow differs by under 15 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - model figure, slow corner
+     - model figure, fast corner
+     - effect of a pin edge aligned with the chip's registers
+   * - ``seg_*``, ``err_*`` clock-to-output
+     - 2.58 to 3.27 ns
+     - 1.17 to 1.34 ns
+     - the merger's setup margin shrinks and its hold margin grows by that delay
+   * - ``hit_*`` hold
+     - 1.50 to 2.03 ns
+     - 0.76 to 0.93 ns
+     - a hit must stay valid that long after the pin edge, against 0.2 ns of input hold from the senders, so
+       hold fails by the figure less 0.2 ns
+   * - ``hit_*`` setup
+     - -1.67 to -1.14 ns
+     - -0.78 to -0.61 ns
+     - the senders gain that much setup margin
+
+A tree that is only balanced at the pins therefore needs about 1.9 ns of extra delay on the hit lines at the slow
+corner and 0.8 ns at the fast corner, so balancing the clock to the slice's registers is the better choice. The same
+holds for ``pclk`` and the APB requester, with an insertion of about 0.8 ns at the slow corner.
 
 Mode switches
 -------------
@@ -31,6 +59,43 @@ Resets
 ``rst_n`` and ``presetn`` may be asserted at any time and independently. The core needs at least two ``core_clk``
 edges after ``rst_n`` rises before it takes hits, and the APB side a few ``pclk`` cycles after that before register
 transfers complete without error.
+
+Both resets are released through synchronizers, so the slice's own constraints bound each only by one period of the
+domain that it resets, with the clock latency ignored and no hold check. The timing models leave these bounds out and
+keep a plain setup arc against the clock, which is not the right check for an asynchronous reset. The chip's SDC
+should set ``set_false_path -hold`` from ``rst_n`` and ``presetn`` at the slice's pins and bound them with
+``set_max_delay -ignore_clock_latency``. The budgets below are the bound less the slice's longest internal delay,
+recovery time included, in func_fast at the slow corner (model check of commit bf1773f). In func_slow the core's
+synchronizer has the bound of one ``clk_bx2`` period instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domain
+     - bound
+     - internal delay
+     - budget at the pin
+   * - ``rst_n``
+     - ``clk_bx3``: core and the mux's fast side
+     - 8.317 ns
+     - 1.434 ns
+     - 6.88 ns
+   * - ``rst_n``
+     - ``clk_bx2``: the mux's slow side
+     - 12.475 ns
+     - 0.486 ns
+     - 11.99 ns
+   * - ``rst_n``
+     - ``pclk``
+     - 20 ns
+     - 3.215 ns
+     - 16.78 ns
+   * - ``presetn``
+     - ``pclk``
+     - 20 ns
+     - 0.414 ns
+     - 19.59 ns
 
 Settings
 --------
@@ -51,40 +116,74 @@ The IR drop is judged with the supply fed only where the chip's TopMetal2 straps
 TopMetal1 straps: east-west straps every 100 um, VDD and VSS in turn, so each net is joined once in 200 um along each
 strap of its own. The chip's grid over the slice must be at least that dense.
 
+Spare cells and ECOs
+--------------------
+
+The slice holds 1,550 spare cells in 100 groups spread over the logic in proportion to its area: 400 inverters, 200
+NAND2, 200 NOR2, 100 AOI21, 100 OAI21, 100 2:1 muxes and 50 scan flops, with 400 tie cells that hold their inputs. Their
+names start with ``spare_`` and each group's cells share a number (``spare_17_nand_1``). Their outputs are open, and a
+spare flop's clock is tied low, so a metal-only fix connects a spare to the logic and, for a flop, to a leaf of the
+clock tree. The specification's floorplan section lists the mix.
+
+The layout flow ends with a post-route ECO stage (``make eco``, ``flow/eco.tcl``). It times the routed layout with
+extracted parasitics at both corners and, where a margin is missed, repairs it with new and resized cells, reroutes
+only the nets it touched, and checks antennas again. A later change of the database can reuse it.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``. The timing models and the SPEF files use the
-parasitics that the sign-off extracts from the routed layout.
+``make views`` writes the hand-off views into ``build/views`` from a fresh checkout: it builds the layout, has the
+sign-off extract the parasitics, and writes the LEF, the timing models and the SDCs from the final database.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - files
+     - modes and corners
      - contents
    * - GDS
      - ``final.gds``
+     - all
      - routed layout merged with the cells' and memories' layouts
    * - LEF
      - ``tsf_slice.lef``
+     - all
      - outline, pins and supply pins; Metal1 to TopMetal1 blocked over the whole die
    * - Liberty
-     - ``tsf_slice_MODE_CORNER.lib`` for func_fast, func_slow and scan_shift at ``slow_1p08V_125C`` and
-       ``fast_1p32V_m40C``
+     - ``tsf_slice_MODE_CORNER.lib``
+     - func_fast, func_slow and scan_shift at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
      - one timing model for each mode at each corner
+   * - SDC
+     - ``tsf_slice_MODE_CORNER.sdc``
+     - the same six
+     - the slice's constraints as the timer resolves them on the routed layout
    * - netlist
      - ``final.v``
-     - routed netlist without fill cells
+     - all
+     - routed netlist without fill cells, spare cells included
    * - SPEF
      - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef``
+     - slow and fast corner
      - extracted parasitics, maximum and minimum RC
-   * - SDC
-     - ``tsf_slice_MODE.sdc`` with ``tsf_slice_common.sdc``
-     - the slice's own constraints by mode
+   * - DEF
+     - ``final.def``
+     - all
+     - routed layout
 
-Each timing model is written in a session that holds only its own corner's libraries, so the fast model never takes
-the slow corner's clock-to-output. The models carry the insertion delay from each clock pin to the registers. Their
-ports are left undriven, because the chip times its own drivers, and the SDC's driving buffer would otherwise be
-counted into every arc. The models leave out the exceptions that end at a clock (the bounds of the synchronized
-crossings and resets), so they time those few paths more tightly than the slice's own sign-off does.
+There is no typical-corner model. Each timing model is written in a session that holds only its own corner's
+libraries, so the fast model never takes the slow corner's clock-to-output. The models carry the insertion delay from
+each clock pin to the registers. Their ports are left undriven, because the chip times its own drivers, and the SDC's
+driving buffer would otherwise be counted into every arc. ``make check-models`` compares every port's setup, hold and
+clock-to-output in each model with the flat timing of the routed layout.
+
+Each hand-off SDC reads on its own: the common constraints are inlined with their comments, and the port budgets
+count from the slice register whose clock arrives nearest the tree's mean at that corner, named with
+``-reference_pin``. That register differs between the corners, so each file holds at its own corner only.
+``make check-handoff-sdc`` times every port of the routed layout with the hand-off and the working SDCs and fails on
+any difference over 0.5 ps.
+
+Several figures rest on views that the slice does not make. Every path into or out of a memory, the memories' clock
+lead and the hold at their inputs are timed with the memories' own Liberty views, whose fast corner is characterized at
+-55 C against -40 C for the cells. The static IR drop rests on the assumed density of the chip's TopMetal2 grid (see
+Pins and power).

@@ -282,6 +282,14 @@ a balanced tree of fanout 8 at most (the Liberty limit), whose top levels also u
 delay from the clock pin must stay within 2.7 ns at the slow corner with the late derate in both functional modes, and
 skew within 0.6 ns over all sinks, memories included.
 
+The memories are not on that tree. Each has a branch of its own: trunk-sized buffers from the trunk span nearest to it
+(at most 350 um apart) to a driver beside its clock pins, which drives ``A_CLK`` and ``B_CLK``. A branch alone brings its
+memory 1.1 to 1.8 ns after the clock pin, well ahead of the registers. Delay cells and buffers, largest first, are then
+put in front of the driver until the memory is clocked 0.25 ns ahead of the mean clock of the registers that drive its
+inputs or take its outputs. That lead makes the read data leave early and keeps hold at the memory inputs, which are
+launched by registers clocked later. A memory is never clocked more than 0.5 ns before the latest register, so that
+the spread over all sinks stays within the 0.6 ns limit (``CTS_MEMORY_LEAD`` and ``CTS_MEMORY_SPREAD``).
+
 .. list-table:: Insertion budget per segment (slow corner, late derate)
    :header-rows: 1
 
@@ -406,3 +414,35 @@ block's power pins. Metal5 horizontal straps (2 um every 15 um) are placed only 
 supply pins. Over the standard cells the followpins are joined to TopMetal1 by via stacks, which keeps Metal5 free for
 signals and the clock trunk. The static drop is 0.04% of the supply without Metal5 straps there (run signoff-05).
 TopMetal2 is left to the chip. Signals and clocks route on Metal1 to Metal5.
+
+Spare cells are kept for metal-only changes. After global placement, the core is cut into 10 x 6 bins, and 100 spare
+groups are shared out over the bins in proportion to each bin's cell area, each group placed at the centre of its share
+of the bin's cells. A group holds four inverters, two NAND2, two NOR2, an AOI21, an OAI21 and a 2:1 mux, and every
+second group a scan flop. Their inputs are tied to tie cells of the same group (at most eight pins each), and their
+outputs are open. A spare flop has its clock, data and scan inputs tied low and its reset tied high, so it is neither a
+clock sink nor on a scan chain.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sg13g2_inv_2``
+     - 400
+   * - ``sg13g2_nand2_2``
+     - 200
+   * - ``sg13g2_nor2_2``
+     - 200
+   * - ``sg13g2_a21oi_2``
+     - 100
+   * - ``sg13g2_o21ai_1``
+     - 100
+   * - ``sg13g2_mux2_2``
+     - 100
+   * - ``sg13g2_sdfrbpq_1``
+     - 50
+   * - ``sg13g2_tielo`` and ``sg13g2_tiehi``
+     - 350 and 50
+
+The 1,550 cells take 17,690 um2, 1.54% of the placed logic area. Their instance names start with ``spare_``. The
+utilization check judges the placed design without them and reports both figures.
