@@ -1,17 +1,9 @@
 # Hand-off SDC of one mode at one corner, resolved on the routed layout
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set spef $::env(HANDOFF_SPEF)
 set_thread_count $::env(THREADS)
-
-set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
-
-read_db $::env(RESULTS_DIR)/10_eco.odb
-read_spef $::env(HANDOFF_SPEF)
+source flow/read_corner.tcl
 
 # The working SDC is read as sign-off reads it, so its variables and the reference registers that
 # it picked stay in the global namespace for the text below.

@@ -1,16 +1,8 @@
 # Worst setup and hold slack of the paths at each data port, for one SDC at one corner
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(SLACK_CORNER)
+set spef $::env(SLACK_SPEF)
 set_thread_count $::env(THREADS)
-
-set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
-
-read_db $::env(RESULTS_DIR)/10_eco.odb
-read_spef $::env(SLACK_SPEF)
+source flow/read_corner.tcl
 
 # The working SDC measures its port budgets on the built tree; a hand-off SDC reads nothing of this.
 set ::clock_tree_built 1

@@ -1,26 +1,12 @@
 # Flat port timing of one mode at one corner, in the terms of the Liberty view
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set spef $::env(VIEW_SPEF)
 set_thread_count 4
 
-# Libraries, layout and parasitics, as for the view
-set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$memory_corner.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$memory_corner.lib
-
-read_db $::env(RESULTS_DIR)/10_eco.odb
-read_spef $::env(VIEW_SPEF)
-
-# The view is written without the ports' drivers, so they are left out here as well.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc constraints/tsf_slice_$mode.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+# Libraries, layout, parasitics and constraints as for the view, drivers left out
+source flow/read_corner.tcl
+read_sdc_undriven constraints/tsf_slice_$mode.sdc
 read_spef $::env(VIEW_SPEF)
 
 # Source port of each clock

@@ -5,7 +5,6 @@ import argparse
 import os
 import re
 import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -51,7 +50,7 @@ def slacks(layout, label, sdc, corner, arguments):
                        SLACK_SDC=str(sdc), SLACK_FIGURES=str(figures))
     command = layout + ["-exit", str(ROOT / "flow" / "port_slack.tcl")]
     log = work / f"{label}.log"
-    output = run_with(command, log, environment)
+    output = run(command, log, TIME_LIMIT_S, env=environment)
     errors = [line for line in output.splitlines() if "[ERROR" in line or line.startswith("Error")]
     if errors:
         raise CheckError(f"{label}: {errors[0]} (see {log})")
@@ -71,21 +70,6 @@ def slacks(layout, label, sdc, corner, arguments):
         raise CheckError(f"{label}: {len(found)} figures for {lines[-1].split()[1]} ports")
     warnings = {line.strip() for line in output.splitlines() if "[WARNING" in line}
     return found, warnings
-
-
-def run_with(command, log, environment):
-    """run() with the session's own environment, since two sessions start side by side."""
-    try:
-        result = subprocess.run(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, errors="replace", timeout=TIME_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"no answer after {TIME_LIMIT_S} s from {' '.join(command)}")
-    except OSError as error:
-        raise CheckError(f"cannot start {command[0]}: {error}")
-    log.write_text(result.stdout)
-    if result.returncode != 0:
-        raise CheckError(f"{Path(command[0]).name} ended with exit {result.returncode}, see {log}")
-    return result.stdout
 
 
 def worst(found, side, direction):

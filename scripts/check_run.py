@@ -61,12 +61,13 @@ def existing(paths):
     return paths
 
 
-def run(command, log, timeout, cwd=ROOT):
-    """Runs a command with a time limit, keeps its output in log and returns it; a failed run raises."""
+def run(command, log, timeout, cwd=ROOT, env=None):
+    """Runs a command with a time limit, keeps its output in log and returns it; a failed run raises. Sessions that
+    start side by side pass their own environment."""
     log = Path(log)
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
-        result = subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+        result = subprocess.run(command, cwd=cwd, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 errors="replace", timeout=timeout)
     except subprocess.TimeoutExpired as expired:
         output = expired.stdout or ""
