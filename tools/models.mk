@@ -4,7 +4,7 @@ MODEL_CHECK_DIR ?= build/checks/timing-models
 MODEL_FLAT := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(TOP)_$(mode)_$(corner).csv))
 
 define port_timing_rule
-$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl $(SDC_FILES)
+$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl flow/read_corner.tcl $(SDC_FILES)
 	@mkdir -p $(MODEL_CHECK_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef PORT_TIMING=$$@ \
 		$(LAYOUT) -exit flow/port_timing.tcl > $(FLOW_LOGS)/port_timing_$(1)_$(2).log 2>&1 \

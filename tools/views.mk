@@ -16,7 +16,7 @@ $(VIEW_LEF): $(ECO_DB) flow/abstract.tcl
 		|| { tail -20 $(FLOW_LOGS)/view_lef.log; exit 1; }
 
 define timing_view_rule
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl $(SDC_FILES)
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl flow/read_corner.tcl $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
 		VIEW_REPORT=$(VIEW_DIR)/$(TOP)_$(1)_$(2).paths.rpt VIEW_LIBERTY=$$@.new \
@@ -35,7 +35,7 @@ VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW
 HANDOFF_THREADS ?= 4
 
 define handoff_sdc_rule
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/handoff_sdc.tcl $(SDC_FILES) $(SDC_HELPER)
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/handoff_sdc.tcl flow/read_corner.tcl $(SDC_FILES) $(SDC_HELPER)
 	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
 		HANDOFF_SDC=$$@.new THREADS=$(HANDOFF_THREADS) \
