@@ -62,8 +62,11 @@ repairs would have mended. From ``eco.summary.rpt``:
    router violations 0
    antenna violations 0
 
-Setup met its margin before, so the setup repair changed nothing here, and no antenna round was needed, so neither of
-those two parts has been seen to act on a real miss.
+Setup met its margin before, so the setup repair changed nothing here, and no antenna round was needed. To see the
+setup repair act, the ECO alone was run again on the same routed database with ``SETUP_MARGIN = 1.0`` in a scratch
+folder: it resized 16 more cells (52 in all) and took func_fast at the slow corner from 0.734 to 0.749 ns, and reported
+``left: func_fast_slow setup 0.749 ns``, because the worst path is a memory read whose clock-to-output no resizing
+shortens. No antenna round has yet been needed in any ECO run.
 
 On the release layout
 ---------------------
