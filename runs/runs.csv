@@ -14,3 +14,7 @@ route-03,3006449,detailed route,0.464,0.0,0.064,0,0,2320084,frozen core 2607.84 
 signoff-05,eb4acd9,whole sign-off,0.454,0.0,0.063,0,0,2320084,29 passed; failed only the stale record row; IR 0.04% at strap crossings; power 82.2 mW; DRC 7176 s
 checks-01,a7a5c7b,own checks on the routed layout,,,,,,,all seven pass: assertions 11/11; mode switch 4.158 ns and 180/180 at 72; reset-x 0 unknown; 16 chains; insertion 2.485/2.464 ns skew 0.462 ns; utilization 53.23%; unpadded 48 cycles
 signoff-06,34014da,whole sign-off,0.454,0.0,0.063,0,0,2320084,SIGNOFF PASS with 30 checks; same layout as signoff-05; scan_hold run added; DRC 7639 s
+cts-03,bf1773f,detailed route and ECO,0.829,0.0,0.061,0,0,2333049,memory branches from the nearest trunk span; lead 0.206 ns on the flops' mean; read slack 0.454 to 0.829 ns; insertion 2.513/2.498 ns skew 0.480 ns
+eco-01,bf1773f,ECO trial,0.735,0.0,0.052,0,0,,routed without clock-tree and global-route repairs; hold -1.680 to 0.194 ns; 692 limit misses to 0; 411 cells added; 673 nets rerouted
+views-01,bf1773f,hand-off views,,,,,,,hand-off SDCs 4656 port slacks equal to 0.000 ps; model check fails 3 scan_out arcs by 0.0 to 0.4 ps over 5 ps
+signoff-07,bf1773f,whole sign-off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS with --record; spares 1550 cells 1.54%; power 83.3 mW; IR 0.047%; DRC 4878 s; own checks pass; check-models fails
