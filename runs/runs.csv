@@ -18,3 +18,5 @@ cts-03,bf1773f,detailed route and ECO,0.829,0.0,0.061,0,0,2333049,memory branche
 eco-01,bf1773f,ECO trial,0.735,0.0,0.052,0,0,,routed without clock-tree and global-route repairs; hold -1.680 to 0.194 ns; 692 limit misses to 0; 411 cells added; 673 nets rerouted
 views-01,bf1773f,hand-off views,,,,,,,hand-off SDCs 4656 port slacks equal to 0.000 ps; model check fails 3 scan_out arcs by 0.0 to 0.4 ps over 5 ps
 signoff-07,bf1773f,whole sign-off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS with --record; spares 1550 cells 1.54%; power 83.3 mW; IR 0.047%; DRC 4878 s; own checks pass; check-models fails
+checks-02,d46cfe0,own checks on the release layout,,,,,,,all seven pass with the figures of signoff-07
+release-01,48ed8a0,release sign-off,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS with --release; 30 passed; lock passes; extra DRC rules left out by the release (run in signoff-07)

@@ -4,57 +4,82 @@
 events from six detector-plane hit streams into six SRAM event buffers, clusters the hits along pixel columns, maps
 them to plane coordinates, finds track segments (seed in y1, pair in y2, confirmation in y3 and two of three x planes)
 and sends 64-bit segment records exactly 72 core cycles after each event closes, at 120.24 MHz in fast mode or
-80.16 MHz in slow mode. Registers are reached over APB3. The block is flat: about 65,000 placed cells and eight SRAM
+80.16 MHz in slow mode. Registers are reached over APB3. The block is flat: about 70,000 routed cells and eight SRAM
 macros.
 
 ![Routed layout](doc/images/tsf_slice_routed.png)
 
-The picture is the routed design (six event buffers in a north and a south row, the two output buffers back to back
-at the east end), drawn by `make gds` at commit 3006449 on the frozen outline.
+The picture is the release layout (six event buffers in a north and a south row, the two output buffers back to back
+at the east end), drawn from `build/flow/final.def` of commit bf1773f.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS**: the whole run signoff-06 on the routed layout passed all 30 checks that
-apply, DRC with the extra rules and LVS among them, in func_fast, func_slow and scan_shift at the slow, typical and
-fast corners ([runs/signoff-06.rst](runs/signoff-06.rst)). The project's own checks pass on the same layout (run
-checks-01). One own step is open and listed in [signoff/pending](signoff/pending): the equivalence of the routed
-netlist with the RTL ends without an answer (below). **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs a reason
-from a report, a review or a failing test.
+**Release 1.0** is commit 48ed8a0. On its layout `signoff run signoff/tsf_slice.toml --release` ends in
+**SIGNOFF PASS** (run release-01, [runs/release-01.rst](runs/release-01.rst)). The whole run signoff-07
+([runs/signoff-07.rst](runs/signoff-07.rst)), made by `make signoff` with `--record` from a fresh checkout and an empty
+build folder at commit bf1773f, also ends in **SIGNOFF PASS** with DRC's extra rules, in func_fast, func_slow and
+scan_shift at the slow, typical and fast corners, and its figures are in `runs/signoff.csv`. The layout of the later
+commits is the same, because no input of the layout flow has changed since. **RTL freeze:** the RTL of commit 6905e43
+(`rtl/` unchanged since) is frozen; a later RTL change needs a reason from a report, a review or a failing test.
 
-Frozen outline: die 2636.64 x 1659.42 um, core 2607.84 x 1629.18 um (core area 4.249 mm2), 52.0% utilization with
-scan flops at the floorplan (0.5203 by the floorplan report) and 53.2% placed. The core size is fixed in
-`flow/settings.mk`.
+Open at the release and not signed off: the project's own comparison of the timing models with flat timing
+(`make check-models`) fails by 0.4 ps on three scan output arcs, as listed under the open items below. It is not a
+check of the sign-off, and no other own check fails.
+
+Frozen outline (a locked goal on die area): die 2636.64 x 1659.42 um (4,375,293 um2 against at most 4,375,300), core
+2607.84 x 1629.18 um, 52.0% utilization with scan flops at the floorplan and 53.23% placed without the 1,550 spare cells
+(53.65% with them). The core size is fixed in `flow/settings.mk`.
+
+Figures are from release-01 (commit 48ed8a0) where the sign-off measures them, and otherwise from the own checks of
+run checks-02 on the same layout (`make checks` at commit d46cfe0, which adds only run records to 48ed8a0).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`) |
-| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, every run that prints it |
-| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path` |
-| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.454 / +0.063 ns | sign-off `slack`, runs signoff-05 and -06 |
-| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.485 / 2.464 ns | `make clock-tree` on the routed layout with extracted parasitics, run checks-01 |
-| clock skew, memories included | at most 0.6 ns | 0.462 ns | `make clock-tree`, as above |
-| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, run checks-01 |
-| static IR drop | at most 3% | 0.04%, fed at the chip's strap crossings | sign-off `ir`, runs signoff-05 and -06 |
-| power, fast workload | | 82.2 mW | sign-off `power`, runs signoff-05 and -06 |
-| DRC and LVS | clean | clean (DRC with the extra rules, 7,639 s) | sign-off `drc`, `lvs`, run signoff-06 |
-| cells | planned 64,000 (locked) | 57,414 synthesized, 65,497 placed, 69,818 routed without fill | sign-off `size`; placement and routing |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, run signoff-06 |
-| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, run signoff-06 |
-| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, run checks-01 |
+| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`), release-01 |
+| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, release-01 |
+| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path`, checks-02 |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, release-01 |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, checks-02 |
+| clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, checks-02 |
+| memory clock lead on the flops' mean, slow corner | about 0.25 ns | 0.206 ns (0.25 ns on each memory's own registers) | flow clock report, [runs/cts-03.rst](runs/cts-03.rst) |
+| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, checks-02 |
+| static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, release-01 |
+| power, fast workload | | 83.3 mW | sign-off `power`, release-01 |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs`: release-01 (main rules), signoff-07 (extra rules too, 4,878 s) |
+| cells | about 32,000 by the specification; at most 64,000 planned (locked) | 57,414 synthesized, 67,047 placed (1,550 spares included), 70,130 routed without fill | sign-off `size`; placement and routing |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, release-01 |
+| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, release-01 |
+| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, checks-02 |
+| spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.54% | placement report, [runs/signoff-07.rst](runs/signoff-07.rst) |
+
+The specification estimated about 32,000 cells from the area of the logic. The first synthesis
+([runs/synth-01.rst](runs/synth-01.rst)) gave 57,324 cells at ARRAY_DEPTH 8, nearly twice that, because about 12,500
+of them are small AOI gates of the register read and table select multiplexers; the area was close to the estimate.
+The locked 64,000 is a ceiling on the synthesized count, not the planned size.
+
+Closed since the first sign-off:
+
+- The memories' clocks lead their registers as planned, on branches of their own, and the worst read slack rose from
+  +0.454 to +0.829 ns ([runs/cts-03.rst](runs/cts-03.rst)).
+- The routed netlist is proved equal to the placed one (`make equivalence-route-place`), which is proved equal to the
+  RTL, so the proofs chain; the direct comparison with the RTL never reached an answer (tools/README.rst).
+- A post-route ECO stage repairs late misses on the routed database ([runs/eco-01.rst](runs/eco-01.rst)), and the
+  layout carries spare cells for metal-only changes.
+- Hand-off views build from a fresh checkout with `make views`, including an SDC per mode and corner that reads on
+  its own and gives the working SDCs' port slacks exactly ([runs/views-01.rst](runs/views-01.rst)).
 
 Open items and weaknesses:
 
-- The equivalence of the routed netlist with the RTL by the project's own step (`make equivalence-route`) ends
-  without an answer: the clock tree's copies of the array clock gates leave 665 registers without a partner, and
-  the search runs out of its budget in four runs with different settings (tools/README.rst). The placed netlist is proved equal to the RTL in CI, and the sign-off's `rtl`
-  and `equiv` checks pass on the routed netlist.
+- `make check-models` fails: three scan output arcs of the scan_shift model at the slow corner are 5.0 to 5.4 ps
+  longer than flat timing, against a tolerance of 5 ps. The model's load interpolation causes it, the model is
+  pessimistic there, and the scan clock period is 40 ns ([runs/views-01.rst](runs/views-01.rst)). `make signoff` fails
+  on this step alone.
 - Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
   because the comparator banks load the mapped coordinates only with `mapped_valid`.
 - The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
-- The worst setup path is an event buffer's read, and that memory's clock arrives after its read register's rather
-  than the planned 0.25 ns ahead; the path meets with 0.454 ns to spare.
-- The Liberty models leave out the exceptions that end at a clock, so they time the synchronized crossings more
-  tightly than the sign-off does.
+- The timing models leave out the bounds of the reset crossings; the integration notes give the budgets that the
+  chip's SDC must carry for `rst_n` and `presetn`.
+- The ECO stage's antenna rounds have not yet met a real violation, and its setup repair has only met a margin set high on purpose.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -74,19 +99,26 @@ placement, equivalence of the placed netlist with the RTL, the sign-off's early 
 floorplan and utilization checks, and the mode-switch, reset and unpadded-path simulations, and closes with a count of
 passed and failed steps.
 
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off and every own check.
+`make signoff` rebuilds the layout to GDS, proves the routed netlist equal to the placed one, runs the whole sign-off
+and every own check, and then checks the hand-off SDCs and timing models. `make views` builds every hand-off view
+from a fresh checkout into `build/views` (about 16 minutes on 8 threads): it runs the layout flow, has the sign-off
+extract the parasitics, and writes the LEF, a Liberty model and an SDC for each mode and corner.
 
 | command | what it does |
 |---|---|
 | `make model-test` | tests of the reference model |
 | `make vectors` | regenerates `tests/cases/*.vec` from the reference model |
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
-| `make synth floorplan scan pdn place stitch clock_tree global_route route gds` | layout stages, each saved under `build/flow` |
+| `make synth floorplan scan pdn place stitch clock_tree global_route route eco gds` | layout stages, each saved under `build/flow` |
+| `make eco-demo` | the ECO stage on a layout routed without the clock-tree and global-route repairs, in `build/eco-demo` |
 | `make checks` | own checks: assertions, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
-| `make signoff` | layout to GDS, equivalence of the routed netlist, the whole sign-off and the own checks |
-| `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF, SDC |
+| `make signoff` | layout to GDS, routed equivalence, the whole sign-off, the own checks and the view checks |
+| `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model and an SDC for each mode and corner, netlist, DEF, SPEF |
+| `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
+| `make check-models` | each Liberty model against the flat timing of the routed layout |
 | `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
 | `make equivalence-place` | placed netlist against the RTL |
+| `make equivalence-route-place` | routed netlist against the placed one |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 
@@ -101,7 +133,7 @@ passed and failed steps.
 | `model/` | reference model, its tests and the vector generator |
 | `tb/`, `tests/cases/` | top-level testbench and its vectors; bad inputs of the project's own checks |
 | `constraints/` | SDC for func_fast, func_slow and scan_shift |
-| `flow/` | floorplan, power grid, scan and placement scripts and settings |
+| `flow/` | layout scripts and settings: floorplan, scan, power grid, placement, clock tree, routing, ECO, views |
 | `tools/` | tool include, synthesis script and tool notes |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | CI driver and the project's own checks |
