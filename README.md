@@ -41,7 +41,7 @@ run checks-02 on the same layout (`make checks` at commit d46cfe0, which adds on
 | setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, release-01 |
 | clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, checks-02 |
 | clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, checks-02 |
-| memory clock lead on the flops' mean, slow corner | about 0.25 ns | 0.206 ns (0.25 ns on each memory's own registers) | flow clock report, [runs/cts-03.rst](runs/cts-03.rst) |
+| memory clock lead on the flops' mean, slow corner | about 0.25 ns | 0.206 ns (each memory aimed 0.25 ns ahead of its own registers at the clock tree) | flow clock report, [runs/cts-03.rst](runs/cts-03.rst) |
 | shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, checks-02 |
 | static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, release-01 |
 | power, fast workload | | 83.3 mW | sign-off `power`, release-01 |
