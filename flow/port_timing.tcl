@@ -9,24 +9,14 @@ source flow/read_corner.tcl
 read_sdc_undriven constraints/tsf_slice_$mode.sdc
 read_spef $::env(VIEW_SPEF)
 
-# Source port of each clock
-# A generated clock counts from the port of its master, which the model names as related pin.
-# write_sdc is the only public place where that master shows.
-set sdc_copy [file rootname $::env(PORT_TIMING)].sdc
-write_sdc $sdc_copy
-set source_port {}
-foreach clock [all_clocks] {
-    dict set source_port [get_name $clock] [get_full_name [get_property $clock sources]]
-}
-set stream [open $sdc_copy r]
-foreach line [split [read $stream] "\n"] {
-    if {[regexp {^create_generated_clock -name (\S+) -source \[get_ports \{([^\}]+)\}\]} $line -> name port]} {
-        dict set source_port $name $port
-    }
-}
-close $stream
+# Clocks' source ports, and how a path end at an output reads
+source flow/port_paths.tcl
+set source_port [clock_source_ports [file rootname $::env(PORT_TIMING)].sdc]
 
-proc edge_name {mark} { expr {$mark in {^ rise r} ? "rise" : "fall"} }
+# A load in place of the constraints' one, to judge the views between the points of their tables
+if {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne ""} {
+    set_load $::env(PORT_LOAD) [all_outputs]
+}
 
 # Each path end as one row
 proc write_end {stream port direction transition end} {
@@ -67,14 +57,7 @@ proc write_end {stream port direction transition end} {
         puts $stream [join [list $port input $kind [dict get $source_port $clock] $edge $transition [format %.5f $value] \
             $exception $endpoint [format %.5f $data] [format %.5f $margin] [format %.5f $latency] $required $slack $role] ,]
     } else {
-        set clock [get_name [get_property $end startpoint_clock]]
-        if {![regexp { (\S+) ([\^v]) crpr_pin } [[$end path] tag] -> tag_clock mark]} {
-            error "$port: no launch edge in the tag '[[$end path] tag]'"
-        }
-        set edge [edge_name $mark]
-        set launch [lindex [[get_clocks $tag_clock] waveform] [expr {$edge eq "rise" ? 0 : 1}]]
-        set value [expr {$arrival - $launch * 1e9}]
-        set kind [expr {[regexp {setup} $role] ? "clock_to_output_max" : "clock_to_output_min"}]
+        lassign [output_end_figure $port $end] clock edge kind value
         puts $stream [join [list $port output $kind [dict get $source_port $clock] $edge $transition [format %.5f $value] \
             $exception $endpoint "" "" "" $required $slack $role] ,]
     }
@@ -82,7 +65,7 @@ proc write_end {stream port direction transition end} {
 
 # Figures of every path end at every port
 set stream [open $::env(PORT_TIMING).new w]
-puts $stream "# mode $mode corner $corner database $::env(RESULTS_DIR)/10_eco.odb spef $::env(VIEW_SPEF)"
+puts $stream "# mode $mode corner $corner database $::env(RESULTS_DIR)/10_eco.odb spef $::env(VIEW_SPEF) load [expr {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne {} ? $::env(PORT_LOAD) : {constraints}}]"
 puts $stream "port,direction,kind,clock,edge,transition,value_ns,exception,endpoint,data_ns,margin_ns,latency_ns,required_ns,slack_ns,role"
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
