@@ -15,14 +15,32 @@ $(VIEW_LEF): $(ECO_DB) flow/abstract.tcl
 	RESULTS_DIR=$(FLOW_DIR) VIEW_LEF=$@ $(LAYOUT) -exit flow/abstract.tcl > $(FLOW_LOGS)/view_lef.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/view_lef.log; exit 1; }
 
+# The layout tool's model comes first; its output tables index only a few loads of the driving
+# cells' own tables, so each output is then timed at the grid of VIEW_TABLE_SLEWS and
+# VIEW_TABLE_LOADS (flow/settings.mk) and scripts/output_tables.py writes those figures into the view.
+VIEW_WORK := build/views-work
+VIEW_TABLE_THREADS ?= 4
+
 define timing_view_rule
-$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl flow/read_corner.tcl $(SDC_FILES)
-	@mkdir -p $(VIEW_DIR) $(FLOW_LOGS)
+$(VIEW_WORK)/$(TOP)_$(1)_$(2).raw.lib: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/timing_view.tcl flow/read_corner.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_WORK) $(VIEW_DIR) $(FLOW_LOGS)
 	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
 		VIEW_REPORT=$(VIEW_DIR)/$(TOP)_$(1)_$(2).paths.rpt VIEW_LIBERTY=$$@.new \
 		$(LAYOUT) -exit flow/timing_view.tcl > $(FLOW_LOGS)/view_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/view_$(1)_$(2).log; exit 1; }
 	grep -q 'cell *( *"\?$(TOP)"\? *)' $$@.new || { echo "$$@: no cell $(TOP) in the timing model"; exit 1; }
+	mv $$@.new $$@
+
+$(VIEW_WORK)/$(TOP)_$(1)_$(2).outputs.csv: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/output_tables.tcl flow/port_paths.tcl \
+		flow/read_corner.tcl flow/settings.mk $(SDC_FILES)
+	@mkdir -p $(VIEW_WORK) $(FLOW_LOGS)
+	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef \
+		TABLE_SLEWS="$(VIEW_TABLE_SLEWS)" TABLE_LOADS="$(VIEW_TABLE_LOADS)" THREADS=$(VIEW_TABLE_THREADS) \
+		OUTPUT_TABLES=$$@ $(LAYOUT) -exit flow/output_tables.tcl > $(FLOW_LOGS)/view_$(1)_$(2)_outputs.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/view_$(1)_$(2)_outputs.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_WORK)/$(TOP)_$(1)_$(2).raw.lib $(VIEW_WORK)/$(TOP)_$(1)_$(2).outputs.csv scripts/output_tables.py
+	$(PYTHON) scripts/output_tables.py $$(word 1,$$^) $$(word 2,$$^) -o $$@.new
 	mv $$@.new $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view_rule,$(mode),$(corner)))))
