@@ -19,7 +19,7 @@ together with the hit senders and the segment merger.
 
 A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
 opposite directions at the two sides of the slice. The figures below are read from the func_fast models at a load of
-0.020 pF (func_slow differs by under 15 ps).
+0.020 pF and a clock slew of 0, before the chip's derates (func_slow differs by under 15 ps).
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +28,14 @@ opposite directions at the two sides of the slice. The figures below are read fr
      - model figure, slow corner
      - model figure, fast corner
      - effect of a pin edge aligned with the chip's registers
-   * - ``seg_*``, ``err_*`` clock-to-output
-     - 2.58 to 3.27 ns
+   * - ``seg_*`` clock-to-output
+     - 2.59 to 3.28 ns
      - 1.17 to 1.34 ns
      - the merger's setup margin shrinks and its hold margin grows by that delay
+   * - ``err_*`` clock-to-output
+     - 3.18 to 3.77 ns
+     - 1.33 to 1.53 ns
+     - as for ``seg_*``
    * - ``hit_*`` hold
      - 1.50 to 2.03 ns
      - 0.76 to 0.93 ns
@@ -176,6 +180,19 @@ libraries, so the fast model never takes the slow corner's clock-to-output. The 
 each clock pin to the registers. Their ports are left undriven, because the chip times its own drivers, and the SDC's
 driving buffer would otherwise be counted into every arc. ``make check-models`` compares every port's setup, hold and
 clock-to-output in each model with the flat timing of the routed layout.
+
+The outputs' clock-to-output and slew tables hold figures timed on the routed layout, at every point of this grid:
+
+- clock slew at the clock pin: 0, 0.05, 0.1, 0.2, 0.4 and 0.8 ns;
+- load outside the slice: 0, 0.005, 0.010, 0.015, 0.020, 0.025, 0.030, 0.040, 0.050, 0.070 and 0.100 pF. Each table's
+  index adds the pin's own capacitance (2 to 6 fF), as the chip's timer does.
+
+The models are valid for loads from 0 to 0.100 pF and for clock slews up to 0.8 ns at the pins. Each output pin's
+``max_capacitance`` is the largest load of its tables, so the chip's timer flags a larger load instead of extrapolating.
+At the constraints' 0.020 pF the tables equal the flat timing. Between the load points they agree with it within
+0.7 ps (model check at 0.0125, 0.035 and 0.060 pF, run views-02). The clock-slew axis was not checked between its points.
+The delays carry no derate, because the chip derates the model's arcs as it does any cell's. The inputs' setup and
+hold tables are those of the layout tool's model writer, which the model check compares at a clock slew of 0.
 
 Each hand-off SDC reads on its own: the common constraints are inlined with their comments, and the port budgets
 count from the slice register whose clock arrives nearest the tree's mean at that corner, named with
