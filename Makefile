@@ -13,6 +13,9 @@ include tools/views.mk
 include tools/models.mk
 include tools/equivalence.mk
 include tools/eco_demo.mk
+include tools/eco_bench.mk
+include eco/eco.mk
+include tools/eco_metal.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources
@@ -33,6 +36,9 @@ help:
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
+	@echo "make eco-sources     release 1.1: the 1.0 sources with eco/*.patch applied, in build/eco/src"
+	@echo "make eco-model-test eco-vectors eco-design  its model tests, its regenerated vectors, build/eco/design.json"
+	@echo "make eco-bench       the 1.1 testbench on the 1.1 RTL; eco-bench-1.0 on the 1.0 RTL, where it must fail"
 
 ci:
 	$(PYTHON) scripts/run_ci.py

@@ -236,8 +236,16 @@ Error flags
 -----------
 
 ``err_flags[k]`` is high for one cycle per cause, and several causes of one flag at one edge give a single pulse. Bit k of
-``ERR_MASK`` set to 1 keeps flag k low at the port. ``ERR_STATUS`` records every cause, masked or not, at the edge
-at which the flag reaches the port, until cleared.
+``ERR_MASK`` set to 1 keeps flag k low at the port. ``ERR_STATUS[k]`` is set at the edge at which flag k reaches the port
+and stays set until cleared, but only where that edge finds ``ERR_MASK[k]`` at 0, so exactly when ``err_flags[k]``
+pulses. A masked cause changes nothing that software can see. The mask that counts is the one in force before that
+edge: a write to ``ERR_MASK`` taken at the same edge as a flag decides neither the pulse nor the status bit of that
+flag, and acts from the next edge on. For example, with ``ERR_MASK`` at 0x01, a time tag mismatch leaves
+``err_flags[0]`` low and ``ERR_STATUS[0]`` clear, while a protocol error at the same edge pulses ``err_flags[7]`` and
+sets ``ERR_STATUS[7]``.
+
+In release 1.0, ``ERR_STATUS`` recorded every cause, masked or not, at the edge at which the flag reached the port,
+until cleared. ``ERR_MASK`` acted on ``err_flags`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +306,8 @@ ignore writes.
    * - 0x000
      - ``ID``
      - R
-     - 0x54534601
-     - block identifier
+     - 0x54534602
+     - block identifier (0x54534601 in release 1.0)
    * - 0x004
      - ``MODE``
      - RW
@@ -329,7 +337,7 @@ ignore writes.
      - ``ERR_STATUS``
      - R, write 1 to clear
      - 0
-     - [7:0] sticky flags
+     - [7:0] sticky flags, unmasked causes only (all causes in release 1.0)
    * - 0x020
      - ``WIN_PAIR``
      - RW
@@ -405,7 +413,8 @@ so an event whose words or search straddle that edge may be processed partly wit
 the order is free. Caps and the mode are taken at each event's close, as said above. Software changes settings while no
 event is open to get exact results.
 
-A write of 1 to an ``ERR_STATUS`` bit at the same edge as a new cause of that flag leaves the bit set.
+A write of 1 to an ``ERR_STATUS`` bit at the same edge as a new unmasked cause of that flag leaves the bit set. A
+masked cause at that edge does not, so the bit is cleared. In release 1.0 any cause, masked or not, left the bit set.
 
 Mode switch
 -----------
@@ -473,7 +482,9 @@ Ordering at shared resources
    * - APB transfer during either reset, or in its first cycle after the release
      - as in Resets above
    * - ``ERR_STATUS`` clear and a new cause at one edge
-     - the bit stays set
+     - the bit stays set if the cause is unmasked, and is cleared if it is masked (release 1.0: stays set either way)
+   * - ``ERR_MASK`` write and a flag at one edge
+     - the mask before that edge decides both ``err_flags`` and ``ERR_STATUS`` for that flag
    * - ``MODE`` write while a switch window is open
      - ``MODE`` reads back the new value at once; the request reaches the clock mux when the open window closes, and
        a new window opens one cycle later

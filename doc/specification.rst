@@ -235,7 +235,8 @@ are in flight and the closes are at least 16 cycles apart, so at most about 92 o
 
 The error flags reach the same output registers: the builders' word flags and the close queue overflow arrive three
 edges after their cause and leave at cause + 4, the event flags leave with the event's release at C + 72, and
-``ERR_MASK`` is applied in that last register. The flags of the same edge, before the mask, set ``ERR_STATUS``.
+``ERR_MASK`` is applied in that last register, and the flags of the same edge after the mask set ``ERR_STATUS``: a
+masked cause leaves the status as it is (release 1.1; in release 1.0 the flags before the mask set it).
 
 Clocks
 ------
