@@ -14,6 +14,8 @@ ECO_NETLIST := $(ECO_FLOW)/final.v
 ECO_GDS := $(ECO_FLOW)/final.gds
 ECO_PICTURE := $(ECO_REPORTS)/11_eco_metal.png
 ECO_PICTURE_ZOOM := $(ECO_REPORTS)/11_eco_metal_zoom.png
+# The router's own option that cures antennas with metal bridges alone, adding no cell
+ECO_ROUTE_OPTIONS := -bridge_antennas
 # The cells' functions for the plan's simulation
 ECO_PLAN_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -47,11 +49,11 @@ $(ECO_PLAN): $(ECO_STAMPS)/plan.sha256
 eco-metal: $(ECO_METAL_DB)
 
 $(ECO_STAMPS)/eco_metal.sha256: $(ECO_DB) $(ECO_PLAN) FORCE
-	$(call content_stamp,$@,$(ECO_DB) $(ECO_PLAN) flow/eco_metal.tcl flow/eco_picture.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER))
+	$(call content_stamp,$@,$(ECO_DB) $(ECO_PLAN) flow/eco_metal.tcl flow/eco_picture.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_OPTIONS=$(ECO_ROUTE_OPTIONS))
 
 $(ECO_METAL_DB): $(ECO_STAMPS)/eco_metal.sha256
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	BASE_DB=$(ECO_DB) ECO_PLAN=$(ECO_PLAN) ECO_DIR=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS) \
+	BASE_DB=$(ECO_DB) ECO_PLAN=$(ECO_PLAN) ECO_DIR=$(ECO_FLOW) ECO_REPORTS=$(ECO_REPORTS) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
 		$(LAYOUT) -exit flow/eco_metal.tcl > $(ECO_LOGS)/11_eco_metal.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/11_eco_metal.log; exit 1; }
 	ln -sfn 11_eco_metal.odb $(ECO_FLOW)/10_eco.odb

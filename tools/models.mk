@@ -4,11 +4,11 @@ MODEL_CHECK_DIR ?= build/checks/timing-models
 MODEL_FLAT := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/$(TOP)_$(mode)_$(corner).csv))
 
 define port_timing_rule
-$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(ECO_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl flow/port_paths.tcl flow/read_corner.tcl $(SDC_FILES)
-	@mkdir -p $(MODEL_CHECK_DIR) $(FLOW_LOGS)
-	RESULTS_DIR=$(FLOW_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef PORT_TIMING=$$@ PORT_LOAD=$(MODEL_CHECK_LOAD) \
-		$(LAYOUT) -exit flow/port_timing.tcl > $(FLOW_LOGS)/port_timing_$(1)_$(2).log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/port_timing_$(1)_$(2).log; exit 1; }
+$(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(VIEW_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl flow/port_paths.tcl flow/read_corner.tcl $(SDC_FILES)
+	@mkdir -p $(MODEL_CHECK_DIR) $(VIEW_LOGS)
+	RESULTS_DIR=$(VIEW_RESULTS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef PORT_TIMING=$$@ PORT_LOAD=$(MODEL_CHECK_LOAD) \
+		$(LAYOUT) -exit flow/port_timing.tcl > $(VIEW_LOGS)/port_timing_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(VIEW_LOGS)/port_timing_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing_rule,$(mode),$(corner)))))
 
