@@ -129,6 +129,43 @@ names start with ``spare_`` and each group's cells share a number (``spare_17_na
 spare flop's clock is tied low, so a metal-only fix connects a spare to the logic and, for a flop, to a leaf of the
 clock tree. The specification's floorplan section lists the mix.
 
+Release 1.1 used 13 of them in its metal-only ECO (``make eco-metal``, ``flow/eco_metal.tcl``, run record eco-metal-01):
+eight inverters, two NOR2, one NAND2 and two muxes in groups 54, 57, 62, 63 and 65, with no cell added, moved or
+resized. Left for later fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 1.0
+     - 1.1
+   * - inverters (``inv_2``)
+     - 400
+     - 392
+   * - NAND2 (``nand2_2``)
+     - 200
+     - 199
+   * - NOR2 (``nor2_2``)
+     - 200
+     - 198
+   * - AOI21 (``a21oi_2``)
+     - 100
+     - 100
+   * - OAI21 (``o21ai_1``)
+     - 100
+     - 100
+   * - 2:1 muxes (``mux2_2``)
+     - 100
+     - 98
+   * - scan flops (``sdfrbpq_1``)
+     - 50
+     - 50
+
+A used spare leaves the tie net that held its inputs with fewer loads; the tie cells stay. ``flow/eco_metal.tcl`` takes
+a plan of gates (``scripts/eco_plan.py`` writes 1.1's from the routed 1.0 netlist), gives each gate the free spare that
+costs least wire, the gates on the paths with least slack first, routes only the nets whose pins changed, and cures
+antennas by a change of layer alone.
+
 The layout flow ends with a post-route ECO stage (``make eco``, ``flow/eco.tcl``). It times the routed layout with
 extracted parasitics at both corners and, where a margin is missed, repairs it with new and resized cells, reroutes
 only the nets it touched, and checks antennas again. A later change of the database can reuse it.

@@ -3,13 +3,13 @@
 # project's root, and build/eco/design.json points the sign-off at the patched copy.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell find rtl tb model tests/cases -type f 2>/dev/null) design.json
+ECO_SOURCES := $(shell find rtl tb model doc scripts tests/cases tests/netlist -type f 2>/dev/null) design.json
 
 $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model doc design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r rtl tb model doc scripts design.json $(ECO_SRC)/
+	cp -r tests/cases tests/netlist $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done

@@ -251,6 +251,7 @@ set spare_masters {inv sg13g2_inv_2 nand sg13g2_nand2_2 nor sg13g2_nor2_2 mux sg
 set output_pins {inv Y nand Y nor Y mux X}
 set placed {}
 set used {}
+set chosen {}
 set log [open $reports/eco_metal.spares.rpt w]
 puts $log [format "%-16s %-5s %-16s %9s %9s %9s  %s" gate kind spare "x um" "y um" "wire um" "choice"]
 
@@ -279,14 +280,27 @@ foreach item $ordered {
             set best [list $spare $length]
         }
     }
-    # The group whose place would cost least, had it a free cell of the kind
+    # The cell of the kind that would cost least, free or not
     set ideal {}
-    dict for {group point} $groups {
-        set cost [wire_cost $gate $point]
-        if {$ideal eq "" || $cost < [lindex $ideal 1]} {
-            set ideal [list $group $cost]
+    foreach inst [$block getInsts] {
+        if {[string match "spare_*_${kind}_*" [$inst getName]]} {
+            set cost [wire_cost $gate [centre $inst]]
+            if {$ideal eq "" || $cost < [lindex $ideal 1]} {
+                set ideal [list [$inst getName] $cost]
+            }
         }
     }
+    # A gate that feeds only new gates joins the path of the gate that it feeds.
+    if {![llength [dict get $gate takes]]} {
+        foreach other [dict values $chosen] {
+            dict for {pin nets} [dict get $other inputs] {
+                if {$output_name in $nets} {
+                    set slack [expr {min($slack, [dict get $other slack])}]
+                }
+            }
+        }
+    }
+    dict set gate slack $slack
     lassign $best spare length
     lappend used [$spare getName]
     dict set placed $output_name [centre $spare]
@@ -296,9 +310,9 @@ foreach item $ordered {
     # Where the cheapest group had no free cell of the kind left, the wire that the next one cost
     set group [lindex [split [$spare getName] _] 1]
     lassign [centre $spare] x y
-    set note "own group"
-    if {[lindex $ideal 0] ne $group} {
-        set note [format "group %s has none free: %.1f um more than there" [lindex $ideal 0] \
+    set note "nearest"
+    if {[lindex $ideal 0] ne [$spare getName]} {
+        set note [format "%s taken before: %.1f um more than there" [lindex $ideal 0] \
             [expr {double($length - [lindex $ideal 1]) / $dbu}]]
     }
     puts $log [format "%-16s %-5s %-16s %9.2f %9.2f %9.1f  %s; setup slack %.3f ns before" $name $kind \
@@ -369,8 +383,18 @@ foreach name $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_metal.drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/eco_metal.antenna.rpt]
+
+# Antennas are cured by a change of layer alone, never by a diode or any other cell: the router bridges
+# with metal where its options allow (ECO_ROUTE_OPTIONS, from the make include), and any violation left
+# gets jumpers and another route.
+set route_options [expr {[info exists ::env(ECO_ROUTE_OPTIONS)] ? $::env(ECO_ROUTE_OPTIONS) : {}}]
+detailed_route -output_drc $reports/eco_metal.drc.rpt -verbose 1 {*}$route_options
+set antenna_rounds 0
+while {[set antennas [check_antennas -report_file $reports/eco_metal.antenna.rpt]] > 0 && $antenna_rounds < 3} {
+    repair_antennas sg13g2_antennanp -jumper_only
+    detailed_route -output_drc $reports/eco_metal.drc.rpt -verbose 1 {*}$route_options
+    incr antenna_rounds
+}
 
 # What changed besides the plan
 set changes {added 0 removed 0 moved 0 resized 0}
@@ -388,6 +412,10 @@ dict for {name place} $places {
     if {![dict exists $now $name]} {
         dict incr changes removed
     }
+}
+
+if {[dict get $changes added] || [dict get $changes removed] || [dict get $changes moved] || [dict get $changes resized]} {
+    error "the ECO changed cells: $changes"
 }
 
 global_connect
@@ -430,6 +458,6 @@ puts $summary [format "wire of the rerouted nets: %.1f um before, %.1f um after,
     $wire_before $wire_after [expr {$wire_after - $wire_before}]]
 puts $summary "nets with new pins [llength $touched]: [lsort $touched]"
 puts $summary "router violations $violations"
-puts $summary "antenna violations $antennas"
+puts $summary "antenna violations $antennas, after $antenna_rounds rounds of jumpers"
 close $summary
 puts [join $after \n]
