@@ -19,7 +19,7 @@ ECO_ROUTE_OPTIONS := -bridge_antennas
 # The cells' functions for the plan's simulation
 ECO_PLAN_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: eco-synth eco-plan eco-metal eco-gds
+.PHONY: eco-synth eco-plan eco-metal eco-picture eco-gds
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -49,7 +49,7 @@ $(ECO_PLAN): $(ECO_STAMPS)/plan.sha256
 eco-metal: $(ECO_METAL_DB)
 
 $(ECO_STAMPS)/eco_metal.sha256: $(ECO_DB) $(ECO_PLAN) FORCE
-	$(call content_stamp,$@,$(ECO_DB) $(ECO_PLAN) flow/eco_metal.tcl flow/eco_picture.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_OPTIONS=$(ECO_ROUTE_OPTIONS))
+	$(call content_stamp,$@,$(ECO_DB) $(ECO_PLAN) flow/eco_metal.tcl $(LAYOUT_TIMING_SCRIPTS),$(LAYOUT),MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) ECO_ROUTE_OPTIONS=$(ECO_ROUTE_OPTIONS))
 
 $(ECO_METAL_DB): $(ECO_STAMPS)/eco_metal.sha256
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
@@ -57,6 +57,14 @@ $(ECO_METAL_DB): $(ECO_STAMPS)/eco_metal.sha256
 		$(LAYOUT) -exit flow/eco_metal.tcl > $(ECO_LOGS)/11_eco_metal.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS)/11_eco_metal.log; exit 1; }
 	ln -sfn 11_eco_metal.odb $(ECO_FLOW)/10_eco.odb
+
+# Picture of the ECO, drawn again only when the layout or the script changes
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_STAMPS)/picture.sha256: $(ECO_METAL_DB) FORCE
+	$(call content_stamp,$@,$(ECO_DEF) $(ECO_FLOW)/eco_metal.marks.tcl flow/eco_picture.tcl,$(LAYOUT_PICTURE),)
+
+$(ECO_PICTURE): $(ECO_STAMPS)/picture.sha256
 	PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_PICTURE) PICTURE_ZOOM=$(ECO_PICTURE_ZOOM) \
 		PICTURE_MARKS=$(ECO_FLOW)/eco_metal.marks.tcl QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_PICTURE) -gui flow/eco_picture.tcl > $(ECO_LOGS)/11_eco_metal_picture.log 2>&1 \
@@ -68,7 +76,7 @@ eco-gds: $(ECO_GDS)
 $(ECO_STAMPS)/gds.sha256: $(ECO_METAL_DB) FORCE
 	$(call content_stamp,$@,$(ECO_DEF) flow/stream.py $(STREAM_LEFS) $(STREAM_CELLS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,$(STREAM),$(STREAM_EMPTY_CELLS))
 
-$(ECO_GDS): $(ECO_STAMPS)/gds.sha256
+$(ECO_GDS): $(ECO_STAMPS)/gds.sha256 | $(ECO_PICTURE)
 	$(STREAM) -zz -r flow/stream.py -rd design=$(ECO_DEF) -rd gds=$@ -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
 		-rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" -rd allow_empty='$(STREAM_EMPTY_CELLS)' \
 		> $(ECO_LOGS)/stream.log 2>&1 || { tail -20 $(ECO_LOGS)/stream.log; exit 1; }
