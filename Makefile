@@ -81,8 +81,13 @@ signoff: $(FINAL_GDS)
 # tools/models.mk run again with the ECO's database, parasitics and folders.
 ECO_CONFIG := signoff/tsf_slice_eco.toml
 ECO_SIGNOFF_DIR := build/signoff/eco-full
-ECO_SPEF_DIR ?= build/eco/parasitics/parasitics
+# The ECO's parasitics: extracted on their own into build/eco/parasitics, or those of a whole sign-off run
+# (signoff-eco), which exist by then and are never extracted again from here
+ECO_PARASITICS_DIR := build/eco/parasitics/parasitics
+ECO_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(ECO_PARASITICS_DIR)/$(corner).spef)
+ECO_SPEF_DIR ?= $(ECO_PARASITICS_DIR)
 ECO_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_SPEF_NEEDS := $(if $(filter $(ECO_PARASITICS_DIR),$(ECO_SPEF_DIR)),$(ECO_PARASITICS))
 ECO_VIEW_DIR := build/eco/views
 ECO_CHECKS := build/eco/checks
 ECO_VIEW_ARGS = VIEW_DB=$(ECO_FLOW)/10_eco.odb VIEW_RESULTS=$(ECO_FLOW) VIEW_LOGS=$(ECO_LOGS) VIEW_DIR=$(ECO_VIEW_DIR) \
@@ -96,44 +101,53 @@ signoff-eco: $(ECO_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
 	$(MAKE) -k eco-checks eco-check-handoff-sdc eco-check-models ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics || status=1; \
 	exit $$status
 
-$(ECO_SPEF) &: $(ECO_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -j $(THREADS) --out $(patsubst %/,%,$(dir $(ECO_SPEF_DIR)))
-	test -s $(word 1,$(ECO_SPEF)) && test -s $(word 2,$(ECO_SPEF))
+# The parasitics are extracted again only when the layout, the reference netlist or the design changes
+$(ECO_STAMPS)/parasitics.sha256: $(ECO_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) FORCE
+	$(call content_stamp,$@,$(ECO_DEF) $(ECO_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(ECO_CONFIG),$(SIGNOFF),)
+
+$(ECO_PARASITICS) &: $(ECO_STAMPS)/parasitics.sha256
+	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -j $(THREADS) --out $(patsubst %/,%,$(dir $(ECO_PARASITICS_DIR)))
+	test -s $(word 1,$(ECO_PARASITICS)) && test -s $(word 2,$(ECO_PARASITICS))
 
 # Own checks of release 1.1: the netlist and layout checks on the ECO's, and the RTL checks (assertions and the
 # unpadded path) on the patched copy, where the scripts see the 1.1 RTL, bench and vectors. Utilization is a
 # check of the placed design, whose cells and places the ECO keeps ([frozen] placement), as 1.0's is.
-eco-checks: $(ECO_METAL_DB) $(ECO_SRC)/.applied $(PLACED_DB)
+eco-checks: $(ECO_METAL_DB) $(ECO_SRC)/.applied $(PLACED_DB) $(ECO_SPEF_NEEDS)
 	status=0; \
 	$(PYTHON) scripts/check_mode_switch.py $(ECO_NETLIST) --work $(ECO_CHECKS)/mode-switch || status=1; \
 	$(PYTHON) scripts/check_reset_x.py --netlist $(ECO_NETLIST) --work $(ECO_CHECKS)/reset-x || status=1; \
 	$(PYTHON) scripts/check_scan_shift.py $(ECO_NETLIST) --work $(ECO_CHECKS)/scan-shift || status=1; \
 	$(PYTHON) scripts/check_clock_tree.py $(ECO_DEF) --threads $(CHECK_THREADS) --work $(ECO_CHECKS)/clock-tree \
-		$(if $(wildcard $(ECO_SPEF_DIR)/slow_1p08V_125C.spef),--spef $(ECO_SPEF_DIR)/slow_1p08V_125C.spef) || status=1; \
+		--spef $(ECO_SPEF_DIR)/slow_1p08V_125C.spef || status=1; \
 	$(PYTHON) scripts/check_utilization.py $(PLACED_DEF) --work $(ECO_CHECKS)/utilization || status=1; \
 	(cd $(ECO_SRC) && $(PYTHON) scripts/check_assertions.py --work $(abspath $(ECO_CHECKS))/assertions) || status=1; \
 	(cd $(ECO_SRC) && $(PYTHON) scripts/check_unpadded_path.py --work $(abspath $(ECO_CHECKS))/unpadded-path) || status=1; \
 	exit $$status
 
 # Hand-off views of release 1.1; the LEF must equal 1.0's
-eco-views: $(ECO_GDS) $(ECO_SPEF) $(VIEW_LEF)
+eco-views: $(ECO_GDS) $(ECO_SPEF_NEEDS) $(VIEW_LEF) $(ECO_SYNTH_NETLIST)
 	$(MAKE) $(ECO_VIEW_ARGS) eco-view-files
 	cp $(ECO_GDS) $(ECO_NETLIST) $(ECO_DEF) $(ECO_SPEF) $(ECO_VIEW_DIR)/
 	cmp $(VIEW_LEF) $(ECO_VIEW_DIR)/$(TOP).lef && echo "the 1.1 LEF equals 1.0's"
 
 eco-view-files: $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC)
 
-eco-check-models: $(ECO_SPEF)
+# Each of these runs a make of its own over the 1.0 stamps, so they follow one another: two such makes side
+# by side would rewrite the same stamps and start 1.0's stages again.
+eco-check-models: eco-views
 	$(MAKE) $(ECO_VIEW_ARGS) check-models
 
-eco-check-handoff-sdc: $(ECO_SPEF)
+eco-check-handoff-sdc: eco-views eco-check-models
 	$(MAKE) $(ECO_VIEW_ARGS) check-handoff-sdc
 
 # Hand-off views: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF and SDC.
 # The SPEF and the timing models use the parasitics that sign-off extracts.
+# Only for 1.0's database: the views of release 1.1 take parasitics that exist by then (eco-views).
+ifeq ($(VIEW_DB),$(ECO_DB))
 $(VIEW_SPEF) &: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(THREADS) --out $(patsubst %/,%,$(dir $(VIEW_SPEF_DIR)))
 	test -s $(word 1,$(VIEW_SPEF)) && test -s $(word 2,$(VIEW_SPEF))
+endif
 
 views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBERTY)
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(VIEW_DIR)/

@@ -37,7 +37,7 @@ set options {-display_option {Nets/Power false} -display_option {Nets/Ground fal
 set margin [expr {20 * $dbu}]
 set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] { expr {double($value) / $dbu} }]
-save_image -width 800 -area $area {*}$options $::env(PICTURE_ZOOM)
+save_image -width 600 -area $area {*}$options $::env(PICTURE_ZOOM)
 set die [$block getDieArea]
-save_image -width 1600 -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($v) / $dbu} }] {*}$options $::env(PICTURE_PNG)
+save_image -width 1000 -area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($v) / $dbu} }] {*}$options $::env(PICTURE_PNG)
 exit
