@@ -23,3 +23,5 @@ release-01,48ed8a0,release sign-off,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS wit
 views-02,c414420,hand-off views,,,,,,,output tables timed on the routed layout; model check passes 0.0 ps at 0.020 pF and within 0.7 ps at 0.0125/0.035/0.060 pF
 eco-function-01,c414420+,release 1.1 function sign-off,,,,,,,design bench coverage mutants pass; lines and branches 100%; mutants 30/30 and 19/20 as in 1.0; the 1.1 bench fails on the 1.0 RTL as it must
 eco-metal-01,df343cc,release 1.1 metal-only ECO and its own checks,0.812,0.0,0.068,0,0,,13 spare cells; 43 nets rerouted; 1854 um of wire added; no cell added moved or resized; own checks and view checks pass; LEF equals 1.0's
+signoff-08,c414420,whole sign-off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,make signoff --record exits 0: SIGNOFF PASS 28 passed; routed equivalence; own checks and both view checks pass; DRC 6490 s; 7879 s in all
+release-02,c414420,release sign-off,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS with --release; 30 passed; lock passes; release 1.0.1

@@ -83,3 +83,17 @@ the slow corner::
 
 The integration notes' clock-to-output figures were read again from the new models. The ``err_*`` outputs had been
 left out of the earlier row: they take 3.18 to 3.77 ns at the slow corner (``seg_*`` 2.59 to 3.28 ns).
+
+Views from a fresh checkout
+---------------------------
+
+After signoff-08, ``make views`` ran in the same fresh clone of commit c414420 (679 s: the sign-off's extraction of
+the parasitics, then the LEF, the twelve models and SDCs). Against the views that ``make views`` built from a fresh
+checkout of 1.0 (commit 4621a72, run views-01):
+
+- ``tsf_slice.lef``, ``final.def`` and ``final.v``: byte for byte equal (sha256).
+- ``final.gds``: the same layout (klayout's ``LayoutDiff`` finds no difference in 348 cells); the files differ only in
+  the time stamps that the GDS header carries.
+- ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``: equal but for the ``*DATE`` line.
+- The writer's models (``build/views-work/*.raw.lib``) equal 1.0's models byte for byte, and the six new models equal
+  those that passed the model check above.

@@ -14,42 +14,41 @@ at the east end), drawn from `build/flow/final.def` of commit bf1773f.
 
 ## Status
 
-**Release 1.0** is commit 48ed8a0. On its layout `signoff run signoff/tsf_slice.toml --release` ends in
-**SIGNOFF PASS** (run release-01, [runs/release-01.rst](runs/release-01.rst)). The whole run signoff-07
-([runs/signoff-07.rst](runs/signoff-07.rst)), made by `make signoff` with `--record` from a fresh checkout and an empty
-build folder at commit bf1773f, also ends in **SIGNOFF PASS** with DRC's extra rules, in func_fast, func_slow and
-scan_shift at the slow, typical and fast corners, and its figures are in `runs/signoff.csv`. The layout of the later
-commits is the same, because no input of the layout flow has changed since. **RTL freeze:** the RTL of commit 6905e43
-(`rtl/` unchanged since) is frozen; a later RTL change needs a reason from a report, a review or a failing test.
-
-Open at the release and not signed off: the project's own comparison of the timing models with flat timing
-(`make check-models`) fails by 0.4 ps on three scan output arcs, as listed under the open items below. It is not a
-check of the sign-off, and no other own check fails.
+**Release 1.0.1** is commit c414420, and the block is signed off: at that commit `make signoff
+SIGNOFF_FLAGS=--record`, from a fresh checkout with an empty build folder, exits 0 in 2 h 11 min (run signoff-08,
+[runs/signoff-08.rst](runs/signoff-08.rst)). The sign-off ends in **SIGNOFF PASS** with DRC's extra rules, in
+func_fast, func_slow and scan_shift at the slow, typical and fast corners; the routed netlist is proved equal to the
+placed one; every own check and both view checks pass. `signoff run signoff/tsf_slice.toml --release` at the same
+commit ends in **SIGNOFF PASS** as well (run release-02, [runs/release-02.rst](runs/release-02.rst)). Release 1.0.1
+has release 1.0's layout (commit 48ed8a0, run release-01); only its timing models differ, whose output tables now
+hold figures timed on the routed layout ([runs/views-02.rst](runs/views-02.rst)). The figures in `runs/signoff.csv`
+did not move. **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs
+a reason from a report, a review or a failing test.
 
 Frozen outline (a locked goal on die area): die 2636.64 x 1659.42 um (4,375,293 um2 against at most 4,375,300), core
 2607.84 x 1629.18 um, 52.0% utilization with scan flops at the floorplan and 53.23% placed without the 1,550 spare cells
 (53.65% with them). The core size is fixed in `flow/settings.mk`.
 
-Figures are from release-01 (commit 48ed8a0) where the sign-off measures them, and otherwise from the own checks of
-run checks-02 on the same layout (`make checks` at commit d46cfe0, which adds only run records to 48ed8a0).
+Figures are from signoff-08 (commit c414420, the layout of release 1.0) where the sign-off or an own check
+measures them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`), release-01 |
-| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, release-01 |
-| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path`, checks-02 |
-| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, release-01 |
-| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, checks-02 |
-| clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, checks-02 |
+| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`), signoff-08 |
+| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, signoff-08 |
+| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path`, signoff-08 |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, signoff-08 |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, signoff-08 |
+| clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, signoff-08 |
 | memory clock lead on the flops' mean, slow corner | about 0.25 ns | 0.206 ns (each memory aimed 0.25 ns ahead of its own registers at the clock tree) | flow clock report, [runs/cts-03.rst](runs/cts-03.rst) |
-| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, checks-02 |
-| static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, release-01 |
-| power, fast workload | | 83.3 mW | sign-off `power`, release-01 |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs`: release-01 (main rules), signoff-07 (extra rules too, 4,878 s) |
+| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, signoff-08 |
+| static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, signoff-08 |
+| power, fast workload | | 83.3 mW | sign-off `power`, signoff-08 |
+| DRC and LVS | clean | clean | sign-off `drc` with the extra rules (6,490 s), `lvs`, signoff-08 |
 | cells | about 32,000 by the specification; at most 64,000 planned (locked) | 57,414 synthesized, 67,047 placed (1,550 spares included), 70,130 routed without fill | sign-off `size`; placement and routing |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, release-01 |
-| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, release-01 |
-| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, checks-02 |
+| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, signoff-08 |
+| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, signoff-08 |
+| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, signoff-08 |
 | spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.54% | placement report, [runs/signoff-07.rst](runs/signoff-07.rst) |
 
 The specification estimated about 32,000 cells from the area of the logic. The first synthesis
@@ -67,13 +66,14 @@ Closed since the first sign-off:
   layout carries spare cells for metal-only changes.
 - Hand-off views build from a fresh checkout with `make views`, including an SDC per mode and corner that reads on
   its own and gives the working SDCs' port slacks exactly ([runs/views-01.rst](runs/views-01.rst)).
+- The timing models agree with flat timing: their output tables are timed on the routed layout at 6 clock slews and
+  11 loads from 0 to 0.1 pF, and `make check-models` passes, within 0.7 ps between the load points
+  ([runs/views-02.rst](runs/views-02.rst)).
 
 Open items and weaknesses:
 
-- `make check-models` fails: three scan output arcs of the scan_shift model at the slow corner are 5.0 to 5.4 ps
-  longer than flat timing, against a tolerance of 5 ps. The model's load interpolation causes it, the model is
-  pessimistic there, and the scan clock period is 40 ns ([runs/views-01.rst](runs/views-01.rst)). `make signoff` fails
-  on this step alone.
+- The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
+  ports with a slew of 0.
 - Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
   because the comparator banks load the mapped coordinates only with `mapped_valid`.
 - The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
