@@ -25,3 +25,4 @@ eco-function-01,c414420+,release 1.1 function sign-off,,,,,,,design bench covera
 eco-metal-01,df343cc,release 1.1 metal-only ECO and its own checks,0.812,0.0,0.068,0,0,,13 spare cells; 43 nets rerouted; 1854 um of wire added; no cell added moved or resized; own checks and view checks pass; LEF equals 1.0's
 signoff-08,c414420,whole sign-off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,make signoff --record exits 0: SIGNOFF PASS 28 passed; routed equivalence; own checks and both view checks pass; DRC 6490 s; 7879 s in all
 release-02,c414420,release sign-off,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS with --release; 30 passed; lock passes; release 1.0.1
+release-03,ddbe0ee,release 1.1 sign-off (tsf_slice_eco),0.829,0.0,0.061,0,0,,record run --only all but drc and lvs: 28 passed and 17 figures recorded; release run SIGNOFF PASS 31 passed; frozen: 0 cells changed and 43 nets rerouted

@@ -14,6 +14,23 @@ at the east end), drawn from `build/flow/final.def` of commit bf1773f.
 
 ## Status
 
+**Release 1.1** is commit ddbe0ee (tag v1.1): release 1.0.1's layout changed in metal and via layers only, with 13 of
+its spare cells, so that a masked error cause no longer sets `ERR_STATUS` and `ID` reads 0x54534602 (interface, Error
+flags and Registers). `signoff run signoff/tsf_slice_eco.toml --release`, the configuration of the variant
+`tsf_slice_eco`, ends in **SIGNOFF PASS** (31 passed) in func_fast, func_slow and scan_shift at the slow, typical and
+fast corners, after a run of its own had recorded its figures (run release-03, [runs/release-03.rst](runs/release-03.rst)).
+Its `frozen` check holds ports, pins and their order, outline, placement, base layers and the clock tree to the 1.0
+layout, and its goals of no cell added, removed, moved or resized and at most 49 nets rerouted hold (43 were; the ECO
+in [runs/eco-metal-01.rst](runs/eco-metal-01.rst)). Worst setup and hold (+0.829 / +0.061 ns), power and the clock
+targets are 1.0.1's. Every own check and both view checks pass on the 1.1 layout, RTL and bench, and its LEF equals
+1.0's. Release 1.0.1 stays buildable and signed off as it is: `rtl/`, `tb/`, `model/`, `tests/cases/` and the 1.0 flow
+are unchanged, 1.1's sources are patches under `eco/` that make applies to a copy in `build/eco/src`, and
+`git checkout v1.0.1 && make signoff` builds and signs off 1.0.1 alone.
+
+![Release 1.1 ECO](doc/images/tsf_slice_eco_1p1.png)
+
+The ECO's nets in yellow over the 1.0 layout's cells (`make eco-picture`, run eco-metal-01).
+
 **Release 1.0.1** is commit c414420, and the block is signed off: at that commit `make signoff
 SIGNOFF_FLAGS=--record`, from a fresh checkout with an empty build folder, exits 0 in 2 h 11 min (run signoff-08,
 [runs/signoff-08.rst](runs/signoff-08.rst)). The sign-off ends in **SIGNOFF PASS** with DRC's extra rules, in
@@ -74,6 +91,13 @@ Open items and weaknesses:
 
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
+- Release 1.1: `make signoff`, which now rebuilds and signs off 1.0 and then the ECO, has not yet run end to end from a
+  fresh checkout; its 1.1 part ran in the working build (eco-metal-01, release-03). The kit's extra DRC rules on the
+  1.1 GDS are left out by the release run; the whole run that includes them was started after it.
+- Release 1.1 bench: an unmasked cause exactly at a clear's edge cannot be isolated at the ports, because later causes
+  set the bit too; that rule is tested in the reference model's tests only (run eco-function-01).
+- Release 1.1 ECO plan: the address and read decode nets are found by their function over 8,192 simulated patterns;
+  the sign-off's `equiv` against the resynthesized 1.1 RTL is what proves the result.
 - Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
   because the comparator banks load the mapped coordinates only with `mapped_valid`.
 - The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
@@ -100,7 +124,10 @@ floorplan and utilization checks, and the mode-switch, reset and unpadded-path s
 passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS, proves the routed netlist equal to the placed one, runs the whole sign-off
-and every own check, and then checks the hand-off SDCs and timing models. `make views` builds every hand-off view
+and every own check, and then checks the hand-off SDCs and timing models. It then does the same for release 1.1
+(`make signoff-eco`): it applies the patches under `eco/` to a copy of the sources, synthesizes the patched RTL as the
+reference, makes the metal-only ECO on the routed 1.0 database, runs the whole sign-off of `signoff/tsf_slice_eco.toml`,
+every own check on the ECO's netlist and layout and on the 1.1 RTL and bench, and both view checks on the 1.1 views. `make views` builds every hand-off view
 from a fresh checkout into `build/views` (about 16 minutes on 8 threads): it runs the layout flow, has the sign-off
 extract the parasitics, and writes the LEF, a Liberty model and an SDC for each mode and corner.
 
@@ -121,6 +148,14 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make equivalence-route-place` | routed netlist against the placed one |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
+| `make eco-sources` | release 1.1: the 1.0 sources with `eco/*.patch` applied, in `build/eco/src` |
+| `make eco-model-test eco-vectors` | 1.1: tests of the patched model; its vectors regenerated and compared with the patched ones |
+| `make eco-bench` / `make eco-bench-1.0` | 1.1: the patched bench on the 1.1 RTL (must pass) and on the 1.0 RTL (must fail) |
+| `make eco-synth eco-plan eco-metal eco-picture eco-gds` | 1.1: patched RTL synthesized, ECO plan, metal-only ECO on the 1.0 database, its picture and GDS, in `build/eco` |
+| `make eco-checks` | 1.1: the own checks on the ECO layout and on the 1.1 RTL and bench |
+| `make eco-views` | 1.1: hand-off views in `build/eco/views`; the LEF must equal 1.0's |
+| `make eco-check-models eco-check-handoff-sdc` | 1.1: both view checks on the 1.1 views |
+| `make signoff-eco` | 1.1: the whole sign-off of `signoff/tsf_slice_eco.toml`, own checks and view checks |
 
 `build/` holds every result and is never committed; it may be a link to a larger disk.
 
@@ -135,6 +170,7 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `constraints/` | SDC for func_fast, func_slow and scan_shift |
 | `flow/` | layout scripts and settings: floorplan, scan, power grid, placement, clock tree, routing, ECO, views |
 | `tools/` | tool include, synthesis script and tool notes |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | release 1.1 as patches on the 1.0 sources, and the make rules that apply them |
+| `signoff/` | sign-off configurations (1.0 and its 1.1 variant `tsf_slice_eco`) and the locked limits |
 | `scripts/` | CI driver and the project's own checks |
 | `runs/` | table of runs and records of the runs that decided something |
