@@ -175,6 +175,9 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from a fresh checkout: it builds the layout, has the
 sign-off extract the parasitics, and writes the LEF, the timing models and the SDCs from the final database.
+``make eco-views`` writes release 1.1's into ``build/eco/views`` from the ECO's database, with the same scripts and the
+same files. Their LEF equals 1.0's byte for byte, since the ECO changes no pin, blockage or outline, so a chip floorplan
+made with 1.0 stands; the netlist, GDS, SPEF, models and SDCs are 1.1's.
 
 .. list-table::
    :header-rows: 1
