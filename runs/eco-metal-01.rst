@@ -151,3 +151,14 @@ Views of 1.1
 ``make eco-views`` writes the GDS, netlist, DEF, both SPEF files, the LEF and a Liberty model and an SDC for each mode
 and corner into ``build/eco/views``, with the same scripts as 1.0's and the ECO's database. The LEF is byte for byte
 1.0's, as a metal-only change inside the block should leave it.
+
+From a fresh checkout
+---------------------
+
+The clone in which signoff-08 built release 1.0.1 from nothing (commit c414420) was brought to commit 7905811, and
+``make -k eco-gds eco-checks eco-views eco-check-models eco-check-handoff-sdc`` ran there (1,328 s, exit 0). It made
+the plan, the ECO, the GDS and the patched RTL's synthesis from that clone's own 1.0 database: ``final.def``,
+``final.v`` and the synthesized reference are byte for byte those of the working build, and the GDS holds the same
+layout (klayout ``LayoutDiff``). Every own check, both view checks and the LEF comparison passed again. Of
+``make signoff``'s 1.1 part only the whole sign-off itself did not run in that clone; it ran on the working build's
+identical files (run release-03).
