@@ -80,3 +80,11 @@ Release run
 ``lock`` passes because the configuration includes the same locked limits as 1.0. ``record`` compares with the
 figures of the record run. The kit's extra DRC rules on the 1.1 GDS are left out by a release run; a whole run of
 the configuration, which includes them, was started after it (``--out build/signoff/eco-full``).
+
+Whole run
+---------
+
+``signoff run signoff/tsf_slice_eco.toml -j 8 --out build/signoff/eco-full`` at commit efef57b's tree (same layout and
+configuration), started after the release run, ran every check with the kit's extra DRC rules: ``drc`` passed 3 of 3
+items in 6,674 s, and the run ended in ``SIGNOFF PASS tsf_slice_eco: 31 passed; not applicable: rebuilt, levels,
+faults`` (6,697 s in all).

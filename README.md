@@ -92,8 +92,10 @@ Open items and weaknesses:
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
 - Release 1.1: `make signoff`, which now rebuilds and signs off 1.0 and then the ECO, has not yet run end to end from a
-  fresh checkout; its 1.1 part ran in the working build (eco-metal-01, release-03). The kit's extra DRC rules on the
-  1.1 GDS are left out by the release run; the whole run that includes them was started after it.
+  fresh checkout; its 1.1 part ran in the working build (eco-metal-01, release-03), and the 1.1 build, own checks
+  and view checks ran again in signoff-08's fresh clone with byte-identical results. A whole run of the 1.1
+  configuration with DRC's extra rules also ends in SIGNOFF PASS (run signoff-09 in
+  [runs/release-03.rst](runs/release-03.rst)).
 - Release 1.1 bench: an unmasked cause exactly at a clear's edge cannot be isolated at the ports, because later causes
   set the bit too; that rule is tested in the reference model's tests only (run eco-function-01).
 - Release 1.1 ECO plan: the address and read decode nets are found by their function over 8,192 simulated patterns;
