@@ -120,6 +120,10 @@ The IR drop is judged with the supply fed only where the chip's TopMetal2 straps
 TopMetal1 straps: east-west straps every 100 um, VDD and VSS in turn, so each net is joined once in 200 um along each
 strap of its own. The chip's grid over the slice must be at least that dense.
 
+The slice carries filler cells but no metal fill. Its sign-off runs the kit's main and extra DRC rules on the block's
+GDS and leaves the density rules out (the ``drc`` check's note in run signoff-10), so metal and active
+density over the slice are for the chip's fill and the chip's DRC to judge.
+
 Spare cells and ECOs
 --------------------
 

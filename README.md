@@ -25,7 +25,13 @@ in [runs/eco-metal-01.rst](runs/eco-metal-01.rst)). Worst setup and hold (+0.829
 targets are 1.0.1's. Every own check and both view checks pass on the 1.1 layout, RTL and bench, and its LEF equals
 1.0's. Release 1.0.1 stays buildable and signed off as it is: `rtl/`, `tb/`, `model/`, `tests/cases/` and the 1.0 flow
 are unchanged, 1.1's sources are patches under `eco/` that make applies to a copy in `build/eco/src`, and
-`git checkout v1.0.1 && make signoff` builds and signs off 1.0.1 alone.
+`git checkout v1.0.1 && make signoff` builds and signs off 1.0.1 alone. From a fresh checkout with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--record` rebuilds and signs off 1.0.1 and then 1.1, with DRC's extra rules, every
+own check on both layouts and both view checks on both sets of views, and exits 0 in 4 h 8 min (run signoff-10 at
+commit 7cb2506, [runs/signoff-10.rst](runs/signoff-10.rst)): **SIGNOFF PASS** for `tsf_slice` (28 passed) and for
+`tsf_slice_eco` (29 passed), with the figures as recorded. Its netlists, DEFs and timing models equal the working
+build's byte for byte, and its GDS files hold the same records but for their dates. `lock` had no locked limits beside
+the clone to compare; it passed in the release runs release-02 and release-03.
 
 ![Release 1.1 ECO](doc/images/tsf_slice_eco_1p1.png)
 
@@ -91,11 +97,8 @@ Open items and weaknesses:
 
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
-- Release 1.1: `make signoff`, which now rebuilds and signs off 1.0 and then the ECO, has not yet run end to end from a
-  fresh checkout; its 1.1 part ran in the working build (eco-metal-01, release-03), and the 1.1 build, own checks
-  and view checks ran again in signoff-08's fresh clone with byte-identical results. A whole run of the 1.1
-  configuration with DRC's extra rules also ends in SIGNOFF PASS (run signoff-09 in
-  [runs/release-03.rst](runs/release-03.rst)).
+- DRC's density rules are not run on the block (the `drc` check's note in signoff-10): the slice has no metal fill,
+  and its density is left to the chip's fill and DRC (integration notes, Pins and power).
 - Release 1.1 bench: an unmasked cause exactly at a clear's edge cannot be isolated at the ports, because later causes
   set the bit too; that rule is tested in the reference model's tests only (run eco-function-01).
 - Release 1.1 ECO plan: the address and read decode nets are found by their function over 8,192 simulated patterns;
