@@ -303,6 +303,12 @@ class Outputs:
 # loose phase, mark lines are the edges where the senders may stop once the switch window has closed, allow lines the
 # events whose records may appear, expect lines the exact records of an event, and eflags lines the exact err_flags
 # that leave with an event's first record.
+#
+# A "phase edge" holds one register write whose edge the testbench finds from the outputs. Its masks line gives
+# ERR_MASK before and after the write, stream lines the port edges from first to last at which a flag has a cause at
+# every edge, and cause lines single causes. A flag bit that the write changes and a stream carries shows the last
+# edge that still uses the old mask, and every err_flags bit is checked against that edge. No record leaves. The
+# apb readsticky access after it expects ERR_STATUS to hold every flag seen at the port since its last clear.
 
 class Phase:
     def __init__(self, kind="exact", options=()):
@@ -525,7 +531,7 @@ class Run:
 
         def status_before(edge):
             status = self.status
-            events = [(flag, 1, value) for flag, value in model.flags if flag < edge]
+            events = [(flag, 1, value & ~mask_at(flag)) for flag, value in model.flags if flag < edge]
             events += [(clear, 0, value) for clear, value in clears if clear < edge]
             for _, kind, value in sorted(events):
                 status = status | value if kind else status & ~value
@@ -574,6 +580,44 @@ class Run:
         self.summary["flag_edges"] += len(flags)
         self.summary["edges"] += end + 1
         return model
+
+    def edge(self, phase, old_mask, new_mask, streams, causes):
+        """Writes a phase edge after checking the causes against the model; streams are (first, last, flag)."""
+        phase.schedule()
+        model = self.simulate(phase)
+        wanted = {}
+        for first, last, flag in streams:
+            for edge in range(first, last + 1):
+                wanted[edge] = wanted.get(edge, 0) | flag
+        for edge, flag in causes:
+            wanted[edge] = wanted.get(edge, 0) | flag
+        if dict(model.flags) != wanted or len(model.flags) != len(wanted) or model.records:
+            raise RuntimeError(f"{self.name}: the words of a phase edge raise other flags or leave records")
+
+        end = max([phase.last_word_edge()] + list(wanted) + [edge + APB_WINDOW for edge, _ in phase.apb])
+        end += END_MARGIN
+        lines = ["phase edge", f"masks {old_mask:02X} {new_mask:02X}"]
+        for edge in sorted(phase.words):
+            for plane, data in sorted(phase.words[edge].items()):
+                lines.append(f"word {edge} {plane} {data:08X}")
+        for first, last, flag in streams:
+            lines.append(f"stream {first} {last} {flag:02X}")
+        for edge, flag in causes:
+            lines.append(f"cause {edge} {flag:02X}")
+        for edge, text in sorted(phase.apb, key=lambda item: item[0]):
+            keyword, rest = text.split(" ", 1)
+            lines.append(f"{keyword} {edge} {rest}")
+        lines.append(f"end {end}")
+        self.lines.extend(lines)
+
+        # ERR_STATUS depends on the write's edge, so the caller clears it before the next exact phase
+        self.history.append((len(self.log), phase))
+        for _, address, data in phase.writes:
+            self.note_write(address, data)
+        self.summary["phases"] += 1
+        self.summary["events"] += len(model.events)
+        self.summary["flag_edges"] += len(wanted)
+        self.summary["edges"] += end + 1
 
     def core_reset(self):
         """The registers return to their reset values at a core reset."""
@@ -1078,7 +1122,7 @@ def run_errors():
     phase.packet(X1, edge + 230, number, hit_words(number, clusters[X1], rng))
     phase.read_status(edge + 330)
 
-    # ERR_MASK hides time tag and protocol flags at the port; ERR_STATUS still records them
+    # ERR_MASK hides time tag and protocol flags at the port and keeps them out of ERR_STATUS
     edge = 560
     phase.write(edge, tm.ERR_MASK, 0x81)
     phase.write(edge, tm.ERR_STATUS, 0xFF)
@@ -1135,7 +1179,87 @@ def run_errors():
         late = [edge for edge, value in model.flags if value & tm.SLOT_OVERRUN]
         if len(late) != 21 or any(event["C"] != event["T"] for event in model.events):
             raise RuntimeError(f"errors: {len(late)} late packets flagged with slice index {index}")
+
+    run.config(tm.SLICE, SLICE_INDEX)
+    run.config(tm.ERR_STATUS, 0xFF)
+    slot = 0
+    for old_mask, new_mask in ((0x00, 0x81), (0x81, 0x00)):
+        for offset in MASK_OFFSETS:
+            run.comment(f"ERR_MASK {old_mask:02X} to {new_mask:02X} with a tag mismatch {offset} edges after the write's "
+                        f"edge in the vectors")
+            run.config(tm.ERR_MASK, old_mask)
+            mask_edge_trial(run, rng, slot, old_mask, new_mask, offset)
+            run.access(f"readsticky {tm.ERR_STATUS:03X}")
+            run.config(tm.ERR_STATUS, 0xFF)
+            slot += 1
+
+    # Both flags are set with the mask clear, then the time tag mismatch is masked and a clear of both bits is
+    # written while both causes arrive at every edge.
+    run.comment("a clear of ERR_STATUS meeting a masked and an unmasked cause")
+    run.config(tm.ERR_MASK, 0x00)
+    phase = Phase("exact")
+    number = event_number(slot)
+    for plane in range(PLANES):
+        payload = [hit_word(number ^ 0x01, 0, 0, 7, 7)] if plane == Y1 else []
+        phase.packet(plane, 2, number, payload)
+    phase.word(10, X3, reserved_word(rng))
+    phase.read_status(40)
+    run.exact(phase)
+    run.config(tm.ERR_MASK, 0x01)
+    clear_meets_causes(run, rng, slot + 1)
+    run.access(f"read {tm.ERR_STATUS:03X} 00000080")
+    run.config(tm.ERR_STATUS, 0xFF)
+    run.config(tm.ERR_MASK, 0x00)
     return run
+
+
+# Offsets of the single cause from the write's edge in the vectors. The write lands a few edges after that edge,
+# by the phase of pclk, and the testbench fails unless some trial of each direction puts the cause at that edge.
+MASK_OFFSETS = range(2, 12)
+STREAM_LEAD = 6
+STREAM_TAIL = 50
+WRITE_EDGE = 20
+
+
+def mask_edge_trial(run, rng, slot, old_mask, new_mask, offset):
+    """x3 raises a protocol error at every edge around an ERR_MASK write that moves bits 7 and 0 from old_mask to
+    new_mask, and one hit of y1 with another tag reaches the port offset edges after the write's edge."""
+    phase = Phase("exact")
+    number = event_number(slot)
+    cause = WRITE_EDGE + offset
+    for plane in range(PLANES):
+        if plane == Y1:
+            phase.word(2, Y1, header(number))
+            phase.word(cause - 4, Y1, hit_word(number ^ 0x01, 0, 0, 7, 7))
+            phase.word(cause - 3, Y1, trailer(number))
+        else:
+            phase.packet(plane, 2, number, [])
+    first = WRITE_EDGE - STREAM_LEAD
+    last = WRITE_EDGE + STREAM_TAIL
+    for edge in range(first, last + 1):
+        phase.word(edge, X3, reserved_word(rng))
+    phase.write(WRITE_EDGE, tm.ERR_MASK, new_mask)
+    run.edge(phase, old_mask, new_mask, [(first + 4, last + 4, tm.PROTOCOL_ERROR)],
+             [(cause, tm.TIME_TAG_MISMATCH)])
+
+
+def clear_meets_causes(run, rng, slot):
+    """A clear of bits 7 and 0 while x3 raises a protocol error and y1 a time tag mismatch at every edge."""
+    phase = Phase("exact")
+    number = event_number(slot)
+    first = WRITE_EDGE - STREAM_LEAD
+    last = WRITE_EDGE + STREAM_TAIL
+    for plane in range(PLANES):
+        if plane == Y1:
+            payload = [hit_word(number ^ 0x01, 0, 0, 7, 7)] * (last - first + 1)
+            phase.packet(Y1, first - 1, number, payload)
+        else:
+            phase.packet(plane, 2, number, [])
+    for edge in range(first, last + 1):
+        phase.word(edge, X3, reserved_word(rng))
+    phase.write(WRITE_EDGE, tm.ERR_STATUS, 0x81)
+    streams = [(first + 4, last + 4, tm.PROTOCOL_ERROR), (first + 4, last + 4, tm.TIME_TAG_MISMATCH)]
+    run.edge(phase, 0x01, 0x01, streams, [])
 
 
 def run_timeouts():

@@ -60,7 +60,7 @@ SEED_OUTER_X = 0x038
 SEED_OUTER_Y = 0x03C
 CAPS_FAST = 0x040
 CAPS_SLOW = 0x044
-ID_VALUE = 0x54534601
+ID_VALUE = 0x54534602
 
 
 def offset_x_address(plane, column):
@@ -646,4 +646,4 @@ class SliceModel:
         if edge in self._output_flags:
             flags = self._output_flags.pop(edge)
             self.flags.append((edge, flags))
-            self.err_status |= flags
+            self.err_status |= flags & ~self.registers[ERR_MASK]

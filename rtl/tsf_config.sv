@@ -239,14 +239,15 @@ module tsf_config
     end
   end
 
-  // sticky error status, a new cause wins over a clear
+  // sticky error status, a new cause wins over a clear; from release 1.1 a cause counts only where its flag
+  // is unmasked, with the mask as it stands at the edge at which the flag would reach the port
   always_ff @(posedge clk) begin
     if (reset) begin
       err_status <= '0;
     end else if (take_write && reg_address == WORD_ERR_STATUS) begin
-      err_status <= (err_status & ~reg_wdata[7:0]) | port_flags;
+      err_status <= (err_status & ~reg_wdata[7:0]) | (port_flags & ~err_mask);
     end else begin
-      err_status <= err_status | port_flags;
+      err_status <= err_status | (port_flags & ~err_mask);
     end
   end
 

@@ -74,7 +74,7 @@ package tsf_pkg;
   localparam logic [11:0] ADDR_CAPS_SLOW = 12'h044;
   localparam logic [11:0] ADDR_OFFSET_BASE = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5453_4601;
+  localparam logic [31:0] ID_VALUE = 32'h5453_4602;  // release 1.1
   localparam logic [8:0] TIMEOUT_RESET = 9'd200;
   localparam logic [9:0] CAPS_FAST_RESET = {5'd24, 5'd16};
   localparam logic [9:0] CAPS_SLOW_RESET = {5'd16, 5'd12};

@@ -1,172 +1,0 @@
-# Release 1.1, a variant of tsf_slice: the patched copy that eco/eco.mk builds in build/eco/src, laid out by
-# the metal-only ECO of flow/eco_metal.tcl on the routed 1.0 layout.
-include = ["signoff/tsf_slice.limits.toml", "signoff/tsf_slice.sources.toml"]
-design = "build/eco/design.json"
-patience = 4
-
-# The patched RTL synthesized anew is the reference of equivalence; the layout is the metal-only ECO.
-[files]
-synth = "build/eco/synth/tsf_slice.synth.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-# The routed 1.0 layout, after its ECO stage and fill, is the start. Cells, places, ports, pins and their
-# order, outline, base layers and the clock tree are kept; only metal and via layers change, and the
-# top metals that carry the supply grid do not.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.1 is a metal-only ECO on the routed 1.0 layout with the spare cells that 1.0 carries"
-
-# The ECO's own targets, set from the plan before the run: no cell added, removed, moved or resized, and
-# at most 49 nets routed again. The plan changes the pins of 36 nets (13 new nets, 15 existing nets that
-# gain an input, 8 cause nets that lose the status gate's pin); each of the 13 spare cells takes its
-# inputs off at most one more net, a tie net of its group.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 49
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func_fast"
-sdc = ["constraints/tsf_slice_func_fast.sdc"]
-
-[[mode]]
-name = "func_slow"
-sdc = ["constraints/tsf_slice_func_slow.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/tsf_slice_scan_shift.sdc"]
-
-[power]
-workload = "test=workload"
-from_ns = 34335.5
-to_ns = 94215.7
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after placement; the RTL ties scan_out low and leaves scan_in unread"
-
-# Resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_apb/core_in_reset"]
-reason = "core-in-reset flag: rst_n sets it at once, it clears on pclk only after the rst_n and core reset synchronizers have let go, and every reader takes it through u_apb/u_blocked_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func_fast", "func_slow"]
-reason = "asserted asynchronously, released through the reset synchronizer of each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan_shift"]
-reason = "in shift the reset synchronizers stay out of the chains and the scanned registers take their scan inputs through the flops' own muxes"
-
-# APB request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb/reg_request"]
-to = ["u_config/u_request_sync/stage_first"]
-reason = "request level from the pclk side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb/reg_write", "u_apb/reg_address", "u_apb/reg_wdata"]
-reason = "direction, address and data are held from before the request rises until the acknowledge has come back, and the core reads them only in the cycle that the synchronized request selects"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config/reg_acknowledge"]
-to = ["u_apb/u_acknowledge_sync/stage_first"]
-reason = "acknowledge level from the core side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config/reg_rdata", "u_config/reg_error"]
-reason = "read data and error are held while the acknowledge is high, and the APB side takes them only in the cycle that the synchronized acknowledge selects"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset/stage"]
-to = ["u_apb/u_core_reset_sync/stage_first"]
-reason = "the core's synchronized reset, seen from the pclk side for the core-in-reset flag"
-
-# Clock mux
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config/mode_request"]
-to = ["u_clock_mux/u_request_bx3/stage_first", "u_clock_mux/u_request_bx2/stage_first"]
-reason = "mode request into each source's domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_mux/enable_bx2"]
-to = ["u_clock_mux/u_slow_on_bx3/stage_first"]
-reason = "interlock: the slow gate's enable seen in the clk_bx3 domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_mux/enable_bx3"]
-to = ["u_clock_mux/u_fast_on_bx2/stage_first"]
-reason = "interlock: the fast gate's enable seen in the clk_bx2 domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_mux/enable_bx2"]
-to = ["u_config/u_mode_sync/stage_first"]
-reason = "mode in use, back into core_clk"
-
-# Structure
-[[allow]]
-what = "unread_input"
-names = ["hit_y1_data[0]", "hit_y1_data[1]", "hit_y1_data[2]", "hit_y1_data[3]",
-         "hit_y2_data[0]", "hit_y2_data[1]", "hit_y2_data[2]", "hit_y2_data[3]",
-         "hit_y3_data[0]", "hit_y3_data[1]", "hit_y3_data[2]", "hit_y3_data[3]",
-         "hit_x1_data[0]", "hit_x1_data[1]", "hit_x1_data[2]", "hit_x1_data[3]",
-         "hit_x2_data[0]", "hit_x2_data[1]", "hit_x2_data[2]", "hit_x2_data[3]",
-         "hit_x3_data[0]", "hit_x3_data[1]", "hit_x3_data[2]", "hit_x3_data[3]"]
-reason = "a hit's amplitude, bits 3:0 of the word, is not used by the slice (Sitkan-TSF interface, hit word)"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]"]
-reason = "addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_enable"]
-reason = "the completer waits from the setup phase on (apb_sel high, apb_ready low), so the access phase needs no decode of apb_enable"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
-reason = "no register has a field in write data bits 15:13 or 31:28; unused bits ignore writes"

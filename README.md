@@ -14,46 +14,32 @@ at the east end), drawn from `build/flow/final.def` of commit bf1773f.
 
 ## Status
 
-**Release 1.1** is commit ddbe0ee (tag v1.1): release 1.0.1's layout changed in metal and via layers only, with 13 of
-its spare cells, so that a masked error cause no longer sets `ERR_STATUS` and `ID` reads 0x54534602 (interface, Error
-flags and Registers). `signoff run signoff/tsf_slice_eco.toml --release`, the configuration of the variant
-`tsf_slice_eco`, ends in **SIGNOFF PASS** (31 passed) in func_fast, func_slow and scan_shift at the slow, typical and
-fast corners, after a run of its own had recorded its figures (run release-03, [runs/release-03.rst](runs/release-03.rst)).
-Its `frozen` check holds ports, pins and their order, outline, placement, base layers and the clock tree to the 1.0
-layout, and its goals of no cell added, removed, moved or resized and at most 49 nets rerouted hold (43 were; the ECO
-in [runs/eco-metal-01.rst](runs/eco-metal-01.rst)). Worst setup and hold (+0.829 / +0.061 ns), power and the clock
-targets are 1.0.1's. Every own check and both view checks pass on the 1.1 layout, RTL and bench, and its LEF equals
-1.0's. Release 1.0.1 stays buildable and signed off as it is: `rtl/`, `tb/`, `model/`, `tests/cases/` and the 1.0 flow
-are unchanged, 1.1's sources are patches under `eco/` that make applies to a copy in `build/eco/src`, and
-`git checkout v1.0.1 && make signoff` builds and signs off 1.0.1 alone. From a fresh checkout with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--record` rebuilds and signs off 1.0.1 and then 1.1, with DRC's extra rules, every
-own check on both layouts and both view checks on both sets of views, and exits 0 in 4 h 8 min (run signoff-10 at
-commit 7cb2506, [runs/signoff-10.rst](runs/signoff-10.rst)): **SIGNOFF PASS** for `tsf_slice` (28 passed) and for
-`tsf_slice_eco` (29 passed), with the figures as recorded. Its netlists, DEFs and timing models equal the working
-build's byte for byte, and its GDS files hold the same records but for their dates. `lock` had no locked limits beside
-the clone to compare; it passed in the release runs release-02 and release-03.
+The current release is **1.1**; release 1.2, a power release on a new mask set, is in work on main (below).
 
-![Release 1.1 ECO](doc/images/tsf_slice_eco_1p1.png)
+| release | tag and commit | what changed | sign-off run |
+|---|---|---|---|
+| 1.0 | v1.0, 48ed8a0 | first release | release-01 ([runs/release-01.rst](runs/release-01.rst)) |
+| 1.0.1 | v1.0.1, c414420 | 1.0's layout; timing models' output tables timed on the routed layout | signoff-08, release-02 |
+| 1.1 | v1.1, ddbe0ee | metal-only ECO on 1.0.1 with 13 spare cells: a masked error cause no longer sets `ERR_STATUS`; `ID` reads 0x54534602 | release-03, signoff-09, signoff-10 |
 
-The ECO's nets in yellow over the 1.0 layout's cells (`make eco-picture`, run eco-metal-01).
+Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
+1.0.1 alone (2 h 11 min, run signoff-08), and `git checkout v1.1 && make signoff` builds and signs off 1.0.1 and then
+1.1 as a metal-only ECO on it (4 h 8 min, run signoff-10 at 7cb2506, which changed only records since v1.1). Each
+ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder; the records are in `runs/`.
 
-**Release 1.0.1** is commit c414420, and the block is signed off: at that commit `make signoff
-SIGNOFF_FLAGS=--record`, from a fresh checkout with an empty build folder, exits 0 in 2 h 11 min (run signoff-08,
-[runs/signoff-08.rst](runs/signoff-08.rst)). The sign-off ends in **SIGNOFF PASS** with DRC's extra rules, in
-func_fast, func_slow and scan_shift at the slow, typical and fast corners; the routed netlist is proved equal to the
-placed one; every own check and both view checks pass. `signoff run signoff/tsf_slice.toml --release` at the same
-commit ends in **SIGNOFF PASS** as well (run release-02, [runs/release-02.rst](runs/release-02.rst)). Release 1.0.1
-has release 1.0's layout (commit 48ed8a0, run release-01); only its timing models differ, whose output tables now
-hold figures timed on the routed layout ([runs/views-02.rst](runs/views-02.rst)). The figures in `runs/signoff.csv`
-did not move. **RTL freeze:** the RTL of commit 6905e43 (`rtl/` unchanged since) is frozen; a later RTL change needs
-a reason from a report, a review or a failing test.
+On main, release 1.1 is folded into the sources: its patches are applied to `rtl/`, `model/`, `tb/` and
+`tests/cases/`, the vectors regenerate byte for byte from the model, and the metal-only ECO machinery (the patches,
+the `tsf_slice_eco` configuration, its make rules, its planner and its ECO script) has left main, because its
+planner finds 1.1's nets by their names and functions and serves no other change; it stays at tag v1.1. The
+post-route ECO stage (`make eco`) stays. The bench and vectors are locked at 1.1's. Main's layout and figures are
+1.1's until 1.2 is declared: power 83.3 mW in the fast workload against the 1.2 goal of at most 70.0 mW.
 
 Frozen outline (a locked goal on die area): die 2636.64 x 1659.42 um (4,375,293 um2 against at most 4,375,300), core
 2607.84 x 1629.18 um, 52.0% utilization with scan flops at the floorplan and 53.23% placed without the 1,550 spare cells
 (53.65% with them). The core size is fixed in `flow/settings.mk`.
 
-Figures are from signoff-08 (commit c414420, the layout of release 1.0) where the sign-off or an own check
-measures them.
+Figures are from signoff-08 (commit c414420, the layout of release 1.0, whose figures 1.1 keeps) where the sign-off
+or an own check measures them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -129,10 +115,7 @@ floorplan and utilization checks, and the mode-switch, reset and unpadded-path s
 passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS, proves the routed netlist equal to the placed one, runs the whole sign-off
-and every own check, and then checks the hand-off SDCs and timing models. It then does the same for release 1.1
-(`make signoff-eco`): it applies the patches under `eco/` to a copy of the sources, synthesizes the patched RTL as the
-reference, makes the metal-only ECO on the routed 1.0 database, runs the whole sign-off of `signoff/tsf_slice_eco.toml`,
-every own check on the ECO's netlist and layout and on the 1.1 RTL and bench, and both view checks on the 1.1 views. `make views` builds every hand-off view
+and every own check, and then checks the hand-off SDCs and timing models. `make views` builds every hand-off view
 from a fresh checkout into `build/views` (about 16 minutes on 8 threads): it runs the layout flow, has the sign-off
 extract the parasitics, and writes the LEF, a Liberty model and an SDC for each mode and corner.
 
@@ -153,14 +136,6 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make equivalence-route-place` | routed netlist against the placed one |
 | `make early` | the sign-off's early check of the placed design |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
-| `make eco-sources` | release 1.1: the 1.0 sources with `eco/*.patch` applied, in `build/eco/src` |
-| `make eco-model-test eco-vectors` | 1.1: tests of the patched model; its vectors regenerated and compared with the patched ones |
-| `make eco-bench` / `make eco-bench-1.0` | 1.1: the patched bench on the 1.1 RTL (must pass) and on the 1.0 RTL (must fail) |
-| `make eco-synth eco-plan eco-metal eco-picture eco-gds` | 1.1: patched RTL synthesized, ECO plan, metal-only ECO on the 1.0 database, its picture and GDS, in `build/eco` |
-| `make eco-checks` | 1.1: the own checks on the ECO layout and on the 1.1 RTL and bench |
-| `make eco-views` | 1.1: hand-off views in `build/eco/views`; the LEF must equal 1.0's |
-| `make eco-check-models eco-check-handoff-sdc` | 1.1: both view checks on the 1.1 views |
-| `make signoff-eco` | 1.1: the whole sign-off of `signoff/tsf_slice_eco.toml`, own checks and view checks |
 
 `build/` holds every result and is never committed; it may be a link to a larger disk.
 
@@ -175,7 +150,6 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `constraints/` | SDC for func_fast, func_slow and scan_shift |
 | `flow/` | layout scripts and settings: floorplan, scan, power grid, placement, clock tree, routing, ECO, views |
 | `tools/` | tool include, synthesis script and tool notes |
-| `eco/` | release 1.1 as patches on the 1.0 sources, and the make rules that apply them |
-| `signoff/` | sign-off configurations (1.0 and its 1.1 variant `tsf_slice_eco`) and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | CI driver and the project's own checks |
 | `runs/` | table of runs and records of the runs that decided something |
