@@ -1,7 +1,7 @@
 # Hand-off views that the layout tool writes from the routed database: the LEF abstract, and a
 # Liberty timing model and an SDC for each mode at each corner, each in a session of its own.
 VIEW_DIR ?= build/views
-# The database, its results folder and the log folder; release 1.1 points them at the ECO's
+# The database, its results folder and the log folder of the views
 VIEW_DB ?= $(ECO_DB)
 VIEW_RESULTS ?= $(FLOW_DIR)
 VIEW_LOGS ?= $(FLOW_LOGS)
