@@ -134,3 +134,9 @@ reason = "the completer waits from the setup phase on (apb_sel high, apb_ready l
 what = "unread_input"
 names = ["apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no register has a field in write data bits 15:13 or 31:28; unused bits ignore writes"
+
+# Release 1.2 is a power release: the fast workload at the locked power corner draws at most 70.0 mW
+# (release 1.0 and 1.1: 83.29 mW in run signoff-08)
+[[goal]]
+figure = "power_mw"
+max = 70.0
