@@ -15,7 +15,7 @@ include tools/equivalence.mk
 include tools/eco_demo.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources
+.PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources power-breakdown
 
 help:
 	@echo "make ci              landing checks (model, bench and mutants, flow to placement, equivalence, early sign-off, floorplan)"
@@ -32,6 +32,7 @@ help:
 	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
+	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
 	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
@@ -80,6 +81,13 @@ views: $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBERTY)
 # Supply feed points for the IR drop check, where the chip's straps are expected to join ours
 power-sources: $(FINAL_GDS)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/tsf_slice.sources.toml
+
+# Power by class, unit and register group, from the sign-off's own power check on the final layout
+POWER_RUN := build/signoff/power
+power-breakdown: $(FINAL_GDS)
+	$(SIGNOFF) run $(CONFIG) --only power -j $(THREADS) --out $(POWER_RUN)
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(FINAL_NETLIST) > build/power_breakdown.md
+	cat build/power_breakdown.md
 
 # Own checks
 check-floorplan: $(PLACED_DB)

@@ -28,3 +28,4 @@ release-02,c414420,release sign-off,0.829,0.0,0.061,0,0,2333049,SIGNOFF PASS wit
 release-03,ddbe0ee,release 1.1 sign-off (tsf_slice_eco),0.829,0.0,0.061,0,0,,record run --only all but drc and lvs: 28 passed and 17 figures recorded; release run SIGNOFF PASS 31 passed; frozen: 0 cells changed and 43 nets rerouted
 signoff-09,efef57b,whole sign-off of tsf_slice_eco with DRC's extra rules,0.829,0.0,0.061,0,0,,SIGNOFF PASS 31 passed; DRC 6674 s; the working build's 1.1 layout
 signoff-10,7cb2506,releases 1.0.1 and 1.1 signed off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,make signoff --record exits 0 in 14869 s: SIGNOFF PASS tsf_slice 28 passed and tsf_slice_eco 29 passed; DRC 6602 and 6337 s; own checks and view checks pass on both; results equal the working build
+power-01,ddbe0ee,power breakdown of the 1.1 layout,,,,,,,power_mw 83.29: registers 40.2 clock network 18.0 event buffers 20.9 combinational 3.8 mW; 7000 registers clocked every cycle while holding; plan of four gating steps est. 21.7 mW

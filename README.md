@@ -132,6 +132,7 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
 | `make check-models` | each Liberty model against the flat timing of the routed layout |
 | `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
+| `make power-breakdown` | the sign-off's power check on the final layout, then its figure by class, unit and register group |
 | `make equivalence-place` | placed netlist against the RTL |
 | `make equivalence-route-place` | routed netlist against the placed one |
 | `make early` | the sign-off's early check of the placed design |
