@@ -1,12 +1,15 @@
 // Register map in the core domain and the core side of the APB crossing. A request from the APB side is
 // taken at one core edge, which writes or reads the register and raises the acknowledge; read data and
 // error stay in their registers until the request has gone low. The mode request follows MODE only while
-// no switch is in progress, so the clock mux always finishes one switch before it sees the next.
+// no switch is in progress, so the clock mux always finishes one switch before it sees the next. The offset
+// tables have a clock gate for each plane and axis, opened by a write to that table, while the other settings
+// share one opened by any write and the read data has one opened by each taken request, all of them open in reset.
 module tsf_config
   import tsf_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   // crossing from the APB side
   input  logic                   reg_request,
@@ -78,6 +81,11 @@ module tsf_config
   logic [3:0] offset_index;
   logic mapped;
   logic [31:0] read_value;
+  logic read_gate_enable;
+  logic read_clk;
+  logic settings_gate_enable;
+  logic settings_clk;
+  logic [1:0][5:0][15:0][11:0] offset_table;
 
   logic mode_register;
   logic [7:0] err_status;
@@ -145,23 +153,48 @@ module tsf_config
     end
   end
 
-  // acknowledge and held read data
+  // acknowledge and error
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_acknowledge <= 1'b0;
-      reg_rdata <= '0;
       reg_error <= 1'b0;
     end else if (take) begin
       reg_acknowledge <= 1'b1;
-      reg_rdata <= (reg_write || !mapped) ? '0 : read_value;
       reg_error <= !mapped;
     end else if (!request_sync) begin
       reg_acknowledge <= 1'b0;
     end
   end
 
+  // held read data
+  assign read_gate_enable = take | reset;
+
+  tsf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      reg_rdata <= '0;
+    end else if (take) begin
+      reg_rdata <= (reg_write || !mapped) ? '0 : read_value;
+    end
+  end
+
   // plain settings
-  always_ff @(posedge clk) begin
+  assign settings_gate_enable = take_write | reset;
+
+  tsf_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset) begin
       slice_index <= '0;
       timeout <= TIMEOUT_RESET;
@@ -222,22 +255,38 @@ module tsf_config
     end
   end
 
-  // offset tables
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      offset_x <= '0;
-      offset_y <= '0;
-    end else if (take_write && offset_hit) begin
-      for (int plane = 0; plane < 6; plane++) begin
-        if (offset_plane == 3'(plane) && offset_is_y) begin
-          offset_y[plane][offset_index] <= reg_wdata[11:0];
-        end
-        if (offset_plane == 3'(plane) && !offset_is_y) begin
-          offset_x[plane][offset_index] <= reg_wdata[11:0];
+  // offset tables, axis 0 is x and axis 1 is y
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    for (genvar plane = 0; plane < 6; plane++) begin : g_plane
+      logic table_write;
+      logic gate_enable;
+      logic table_clk;
+      logic [15:0][11:0] entries;
+
+      assign table_write = take_write && offset_hit && offset_plane == 3'(plane) && offset_is_y == 1'(axis);
+      assign gate_enable = table_write | reset;
+
+      tsf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+      );
+
+      always_ff @(posedge table_clk) begin
+        if (reset) begin
+          entries <= '0;
+        end else if (table_write) begin
+          entries[offset_index] <= reg_wdata[11:0];
         end
       end
+
+      assign offset_table[axis][plane] = entries;
     end
   end
+
+  assign offset_x = offset_table[0];
+  assign offset_y = offset_table[1];
 
   // sticky error status, a new cause wins over a clear; from release 1.1 a cause counts only where its flag
   // is unmasked, with the mask as it stands at the edge at which the flag would reach the port

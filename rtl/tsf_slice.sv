@@ -215,6 +215,7 @@ module tsf_slice
   tsf_config u_config (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .reg_request     (reg_request),
     .reg_write       (reg_write),
     .reg_address     (reg_address),
