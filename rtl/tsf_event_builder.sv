@@ -4,12 +4,14 @@
 // using the state of the word's slot that close control returns in the same cycle. Accepted hits go to port A of the
 // plane's event buffer at {slot, hit count}, and the hit count of every slot is kept here for the readout. Packet
 // openings, trailers and switch window marks reach the slot table two edges after the word, and the word's error
-// flags leave close control one edge later.
+// flags leave close control one edge later. The hit counts sit behind one clock gate for every four slots, which
+// opens on reset, on a free of one of its slots or on a buffer write into one of them.
 module tsf_event_builder
   import tsf_pkg::*;
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // stream
   input  logic hit_valid,
@@ -258,19 +260,46 @@ module tsf_event_builder
   assign written_slot = write_address[8:4];
   assign written_count = {1'b0, write_address[3:0]} + 5'd1;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_count[slot] <= '0;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (freed_slots[slot]) begin
-          slot_count[slot] <= '0;
-        end else if (write_enable && written_slot == 5'(slot)) begin
-          slot_count[slot] <= written_count;
+  localparam int GROUP_BITS = 2;
+  localparam int GROUP_SLOTS = 2 ** GROUP_BITS;
+
+  // Each group keeps its counts in an array of its own, so that no variable is driven from blocks on different
+  // clocks.
+  for (genvar group = 0; group < SLOTS / GROUP_SLOTS; group++) begin : g_count_group
+    localparam int FIRST = group * GROUP_SLOTS;
+
+    logic [4:0] count [GROUP_SLOTS];
+    logic gate_enable;
+    logic gated_clk;
+
+    assign gate_enable = reset | (|freed_slots[FIRST +: GROUP_SLOTS]) |
+                         (write_enable && written_slot[4:GROUP_BITS] == (5 - GROUP_BITS)'(group));
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+          count[slot] <= '0;
+        end
+      end else begin
+        for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+          if (freed_slots[FIRST + slot]) begin
+            count[slot] <= '0;
+          end else if (write_enable && written_slot == 5'(FIRST + slot)) begin
+            count[slot] <= written_count;
+          end
         end
       end
+    end
+
+    for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : g_slot
+      assign slot_count[FIRST + slot] = count[slot];
     end
   end
 

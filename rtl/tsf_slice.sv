@@ -269,6 +269,7 @@ module tsf_slice
   tsf_event_builder u_builder_y1 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_Y1]),
     .hit_data        (hit_data[PLANE_Y1]),
     .slice_index     (slice_index),
@@ -345,6 +346,7 @@ module tsf_slice
   tsf_event_builder u_builder_y2 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_Y2]),
     .hit_data        (hit_data[PLANE_Y2]),
     .slice_index     (slice_index),
@@ -421,6 +423,7 @@ module tsf_slice
   tsf_event_builder u_builder_y3 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_Y3]),
     .hit_data        (hit_data[PLANE_Y3]),
     .slice_index     (slice_index),
@@ -497,6 +500,7 @@ module tsf_slice
   tsf_event_builder u_builder_x1 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_X1]),
     .hit_data        (hit_data[PLANE_X1]),
     .slice_index     (slice_index),
@@ -573,6 +577,7 @@ module tsf_slice
   tsf_event_builder u_builder_x2 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_X2]),
     .hit_data        (hit_data[PLANE_X2]),
     .slice_index     (slice_index),
@@ -649,6 +654,7 @@ module tsf_slice
   tsf_event_builder u_builder_x3 (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid[PLANE_X3]),
     .hit_data        (hit_data[PLANE_X3]),
     .slice_index     (slice_index),
