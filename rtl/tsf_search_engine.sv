@@ -131,6 +131,7 @@ module tsf_search_engine
     ) u_seeds (
       .clk          (clk),
       .reset        (reset),
+      .scan_en      (scan_en),
       .clear        (bank_clear[b]),
       .offer        (load[PLANE_Y1]),
       .write        (seed_write[b]),

@@ -2,12 +2,14 @@
 // Seeds are written at the tail while the bank loads and leave from entry 0 while the bank is searched. The window
 // bounds of the next head are registered beside it every cycle, so that a seed cycle only compares. Loading and
 // searching of one bank never overlap, and a plane never has more than 16 clusters, so neither a write to a full
-// queue nor a write during a pop can occur.
+// queue nor a write during a pop can occur. Every entry has a clock gate of its own, which opens on reset, on a
+// write to that entry and on a pop without a write, when all entries shift down.
 module tsf_seed_queue #(
   parameter int DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        offer,
   input  logic        write,
@@ -26,6 +28,8 @@ module tsf_seed_queue #(
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [DEPTH-1:0][25:0] entries;
+  logic [DEPTH-1:0][25:0] shifted;
+  logic [INDEX_BITS-1:0]  tail;
   logic [INDEX_BITS:0]    count;
   logic [INDEX_BITS:0]    count_next;
   logic [23:0]            position_next;
@@ -83,7 +87,6 @@ module tsf_seed_queue #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entries <= '0;
       count <= '0;
       head_low_x <= '0;
       head_limit_x <= '0;
@@ -95,12 +98,40 @@ module tsf_seed_queue #(
       head_limit_x <= limit_x_next;
       head_low_y <= low_y_next;
       head_limit_y <= limit_y_next;
-      if (write) begin
-        entries[count[INDEX_BITS-1:0]] <= data_in;
+    end
+  end
+
+  // entries, one gate and one register each
+  assign tail = count[INDEX_BITS-1:0];
+  assign shifted = {26'(0), entries[DEPTH-1:1]};
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [25:0] entry;
+    logic        gate_enable;
+    logic        gated_clk;
+
+    assign gate_enable = reset | (write & (tail == INDEX_BITS'(index))) | (pop & ~write);
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        entry <= '0;
+      end else if (write) begin
+        if (tail == INDEX_BITS'(index)) begin
+          entry <= data_in;
+        end
       end else if (pop) begin
-        entries <= {26'(0), entries[DEPTH-1:1]};
+        entry <= shifted[index];
       end
     end
+
+    assign entries[index] = entry;
   end
 
 endmodule
