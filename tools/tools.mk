@@ -285,3 +285,8 @@ $(EQUIVALENCE_DIR)/route.pass: $(STAMPS)/equivalence-route.sha256
 CHECK_THREADS ?= 4
 SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache {work}/cache -f {files} --top {top}
 export SIMULATE
+
+# The same run with every signal of the design dumped to the VCD file {trace}, memory words included,
+# and the random seed {seed} given, so that two runs of one bench draw alike.
+SIMULATE_TRACE = $(SIMULATE) --seed {seed} -vcd {trace} +vcd_arrays
+export SIMULATE_TRACE
