@@ -5,31 +5,15 @@ flight, and memory enables while scan_en is high."""
 import argparse
 import os
 import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
 
-from check_run import ROOT, CheckError, design, existing, kit_models, report, report_error, rtl_files, simulate
+from check_run import ROOT, CheckError, design, existing, kit_models, patched_copies, report, report_error, rtl_files, \
+    simulate
 
 NAME = "assertions"
 TIME_LIMIT_S = 300
 ASSERTION = re.compile(r"tsf_assertions\.sv:\d+: (.*)$")
-
-
-def patched_copies(patch, folder):
-    """Copies of the RTL files that a unified diff names, with the diff applied."""
-    names = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)
-    if not names:
-        raise CheckError(f"{patch} names no file")
-    shutil.rmtree(folder, ignore_errors=True)
-    for name in names:
-        (folder / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / name, folder / name)
-    result = subprocess.run(["patch", "-p1", "-s", "-i", str(patch)], cwd=folder, capture_output=True, text=True)
-    if result.returncode != 0:
-        raise CheckError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
-    return [folder / name for name in names]
 
 
 def main():

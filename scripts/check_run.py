@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 from pathlib import Path
 
@@ -61,6 +62,21 @@ def existing(paths):
     return paths
 
 
+def patched_copies(patch, folder):
+    """Copies of the RTL files that a unified diff names, with the diff applied."""
+    names = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)
+    if not names:
+        raise CheckError(f"{patch} names no file")
+    shutil.rmtree(folder, ignore_errors=True)
+    for name in names:
+        (folder / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, folder / name)
+    result = subprocess.run(["patch", "-p1", "-s", "-i", str(patch)], cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    return [folder / name for name in names]
+
+
 def run(command, log, timeout, cwd=ROOT, env=None):
     """Runs a command with a time limit, keeps its output in log and returns it; a failed run raises. Sessions that
     start side by side pass their own environment."""
@@ -81,14 +97,16 @@ def run(command, log, timeout, cwd=ROOT, env=None):
     return result.stdout
 
 
-def simulate(work, top, files, plusargs, timeout, defines=()):
+def simulate(work, top, files, plusargs, timeout, defines=(), trace=None, seed=1):
     """Runs one simulation through the command that the tool include gives in SIMULATE.
 
     SIMULATE holds the simulator's command with the fields {work}, {files} and {top}; {files} is a list of
-    source files, one a line, after the bench's include folders as +incdir+ lines."""
-    template = os.environ.get("SIMULATE", "").strip()
+    source files, one a line, after the bench's include folders as +incdir+ lines. With trace, the command is
+    SIMULATE_TRACE, which also dumps every signal to the VCD file {trace} and draws from the seed {seed}."""
+    variable = "SIMULATE_TRACE" if trace else "SIMULATE"
+    template = os.environ.get(variable, "").strip()
     if not template:
-        raise CheckError("SIMULATE is not set; run the check through make")
+        raise CheckError(f"{variable} is not set; run the check through make")
     work = Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     sources = []
@@ -100,7 +118,8 @@ def simulate(work, top, files, plusargs, timeout, defines=()):
     file_list = work / f"{top}.f"
     file_list.write_text("".join(f"+incdir+{folder}\n" for folder in bench_includes()) +
                          "".join(f"{path}\n" for path in sources))
-    command = [word.format(work=work, files=file_list, top=top) for word in shlex.split(template)]
+    command = [word.format(work=work, files=file_list, top=top, trace=trace, seed=seed)
+               for word in shlex.split(template)]
     return run(command + list(plusargs), work / f"{top}.log", timeout)
 
 
