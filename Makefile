@@ -33,7 +33,7 @@ help:
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
-	@echo "make checks          own checks: assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
+	@echo "make checks          own checks: assertions register-trace mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
 
 ci:
 	$(PYTHON) scripts/run_ci.py
@@ -103,8 +103,10 @@ CLOCK_TREE_DEF ?= $(FLOW_DIR)/7_clock_tree.def
 CLOCK_TREE_SPEF ?=
 ASSERTIONS_REPLACE ?=
 ASSERTIONS_PATCH ?=
+REGISTER_TRACE_REFERENCE ?=
+REGISTER_TRACE_PATCH ?=
 
-OWN_CHECKS := assertions mode-switch reset-x scan-shift clock-tree utilization unpadded-path
+OWN_CHECKS := assertions register-trace mode-switch reset-x scan-shift clock-tree utilization unpadded-path
 .PHONY: checks $(OWN_CHECKS)
 
 checks: $(OWN_CHECKS)
@@ -112,6 +114,11 @@ checks: $(OWN_CHECKS)
 assertions:
 	$(PYTHON) scripts/check_assertions.py $(if $(ASSERTIONS_REPLACE),--replace $(ASSERTIONS_REPLACE)) \
 		$(if $(ASSERTIONS_PATCH),--patch $(ASSERTIONS_PATCH))
+
+register-trace:
+	$(PYTHON) scripts/check_register_trace.py --threads $(CHECK_THREADS) \
+		$(if $(REGISTER_TRACE_REFERENCE),--reference $(REGISTER_TRACE_REFERENCE)) \
+		$(if $(REGISTER_TRACE_PATCH),--patch $(REGISTER_TRACE_PATCH))
 
 mode-switch: $(SWITCH_NETLIST)
 	$(PYTHON) scripts/check_mode_switch.py $(SWITCH_NETLIST)

@@ -126,7 +126,8 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make function` | sign-off of lock, design, bench, coverage and mutants |
 | `make synth floorplan scan pdn place stitch clock_tree global_route route eco gds` | layout stages, each saved under `build/flow` |
 | `make eco-demo` | the ECO stage on a layout routed without the clock-tree and global-route repairs, in `build/eco-demo` |
-| `make checks` | own checks: assertions, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
+| `make checks` | own checks: assertions, register-trace, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
+| `make register-trace` | every bench run on release 1.1's RTL (commit f3997b7) and on the working tree, with every signal of the design compared in every time step, gated clocks aside |
 | `make signoff` | layout to GDS, routed equivalence, the whole sign-off, the own checks and the view checks |
 | `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model and an SDC for each mode and corner, netlist, DEF, SPEF |
 | `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
