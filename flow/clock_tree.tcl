@@ -13,7 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_size $::env(CTS_LEAF_SIZE)
 set gate_leaf_size $::env(CTS_GATE_LEAF_SIZE)
-set quiet_gate_leaf_size $::env(CTS_QUIET_GATE_LEAF_SIZE)
 
 proc plain_name {object} {
     string map {\\ ""} [$object getName]
@@ -131,22 +130,15 @@ foreach port [$block getBTerms] {
     $net setDoNotTouch 1
 }
 
-# Clock gates as leaf drivers
-# Each gate is copied until every copy drives one small leaf of registers, placed in its middle,
-# so the gates sit at the bottom of the tree and their enables reach them late. The gate cell comes
-# in one weak size only, so its leaves are smaller than those of the tree's buffers. The comparator
-# arrays' gates open in about one cycle in six and their enables come late, so their leaves stay
-# small. The other gates hold their registers nearly every cycle, and every copy is clocked in every
-# cycle, so they drive leaves as large as the clock slew allows.
+# Array clock gates as leaf drivers
+# Each array's gate is copied until every copy drives one small leaf of registers, placed in its
+# middle, so the gates sit at the bottom of the tree and their enables reach them late. The gate
+# cell comes in one weak size only, so its leaves are smaller than those of the tree's buffers.
 set gate_master [$db findMaster sg13g2_lgcp_1]
 set gate_report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne "sg13g2_lgcp_1" || [string match u_clock_mux/* [plain_name $gate]]} {
         continue
-    }
-    set size $quiet_gate_leaf_size
-    if {[regexp {^u_search/g_bank\[\d+\]\.u_[xy]\d/u_gate$} [plain_name $gate]]} {
-        set size $gate_leaf_size
     }
     set gated [[$gate findITerm GCLK] getNet]
     set registers {}
@@ -155,7 +147,7 @@ foreach gate [$block getInsts] {
             lappend registers $iterm
         }
     }
-    set groups [expr {([llength $registers] + $size - 1) / $size}]
+    set groups [expr {([llength $registers] + $gate_leaf_size - 1) / $gate_leaf_size}]
     set index 0
     foreach group [split_by_place $registers $groups] {
         if {$index == 0} {
