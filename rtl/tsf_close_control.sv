@@ -3,13 +3,16 @@
 // We keep the slot table (state, event, trailer flags, timeout deadline, last closed event, error marks), answer the
 // builders' slot lookups, and run the close queue. Completions are found at T + 2 and ranked by slot, and enter the
 // queue at T + 3 unless it is full as seen at T; the oldest unclosed entry closes at C + 3, once the spacing after
-// the previous close has run out. The readout takes closed entries from the head of the queue, and the event's tag
-// leaves one edge after its grant.
+// the previous close has run out, and the event's tag leaves one edge after its grant. Each slot's registers sit behind
+// a clock gate of their own, which opens for an open, trailer, mark, deadline, completion, close, overrun or release of
+// that slot and for a possible completion below it in its group. The gate of each queue entry opens when the entry is
+// pushed or closed, the tag's gate opens on a grant, and every gate opens during reset.
 module tsf_close_control
   import tsf_pkg::*;
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   // settings
   input  logic [2:0] slice_index,
@@ -110,6 +113,8 @@ module tsf_close_control
   logic [SLOTS-1:0] slot_active;
   logic [SLOTS-1:0] slot_late;
   logic [SLOTS-1:0] mark_hit;
+  logic [SLOTS-1:0] trailer_hit;
+  logic [SLOTS-1:0] completion_below;
   logic closed_overrun;
   logic [SLOTS-1:0] trailer_complete_next;
   logic [SLOTS-1:0] timeout_complete_next;
@@ -125,6 +130,7 @@ module tsf_close_control
   logic [SLOTS-1:0] accepted;
   logic [SLOTS-1:0] discarded;
   logic [SLOTS-1:0] freeing;
+  logic [SLOTS-1:0] slot_closing;
   logic [3:0] accepted_count;
   logic [4:0] push_slot [CLOSE_QUEUE_DEPTH];
   logic [CLOSE_QUEUE_DEPTH-1:0] push_timeout;
@@ -135,6 +141,8 @@ module tsf_close_control
   logic close_fire;
   logic [4:0] close_slot;
   logic [4:0] popped_slot;
+  logic tag_enable;
+  logic tag_clk;
 
   // Thermometer code (bit i set when a count exceeds i) to binary
   function automatic logic [3:0] thermometer_value(input logic [7:0] level);
@@ -185,6 +193,7 @@ module tsf_close_control
       opening[slot] = 1'b0;
       opening_event[slot] = '0;
       mark_hit[slot] = 1'b0;
+      trailer_hit[slot] = 1'b0;
       for (int plane = 0; plane < PLANES; plane++) begin
         // Headers that open a slot at one edge passed rule 1 against the same index, so their bits agree.
         if (open_valid[plane] && open_slot[plane] == 5'(slot)) begin
@@ -193,6 +202,9 @@ module tsf_close_control
         end
         if (mark_valid[plane] && mark_slot[plane] == 5'(slot)) begin
           mark_hit[slot] = 1'b1;
+        end
+        if (trailer_valid[plane] && trailer_slot[plane] == 5'(slot)) begin
+          trailer_hit[slot] = 1'b1;
         end
         done_next[slot][plane] = slot_done[slot][plane]
             || (trailer_valid[plane] && trailer_slot[plane] == 5'(slot) && slot_state[slot] != SLOT_FREE);
@@ -233,8 +245,21 @@ module tsf_close_control
     end
   end
 
+  // A rank can only change when it is not zero or when a slot below it in the group may complete. A slot completes
+  // only at a trailer or at its deadline, which is what the slot gates look at instead of the deeper completion logic.
+  always_comb begin
+    logic below;
+    for (int group = 0; group < GROUPS; group++) begin
+      below = 1'b0;
+      for (int member = 0; member < 8; member++) begin
+        completion_below[group * 8 + member] = below;
+        below = below | trailer_hit[group * 8 + member] | deadline_reached[group * 8 + member];
+      end
+    end
+  end
+
   // Deadline compare one cycle ahead. A slot opening now has no deadline stored yet, which only matters for a
-  // timeout of one cycle.
+  // timeout of one cycle. These bits stay on the free clock, because they follow the cycle counter at every edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       deadline_reached <= '0;
@@ -251,20 +276,10 @@ module tsf_close_control
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      trailer_complete <= '0;
-      timeout_complete <= '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        group_rank[slot] <= '0;
-      end
       for (int group = 0; group < GROUPS; group++) begin
         group_total[group] <= '0;
       end
     end else begin
-      trailer_complete <= trailer_complete_next;
-      timeout_complete <= timeout_complete_next;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        group_rank[slot] <= group_rank_next[slot];
-      end
       for (int group = 0; group < GROUPS; group++) begin
         group_total[group] <= group_total_next[group];
       end
@@ -296,6 +311,7 @@ module tsf_close_control
       accepted[slot] = completing[slot] && 4'(group_rank[slot]) < group_room[slot / 8];
       discarded[slot] = completing[slot] && !accepted[slot];
       freeing[slot] = discarded[slot] || (release_valid && release_slot == 5'(slot));
+      slot_closing[slot] = close_fire && close_slot == 5'(slot);
     end
   end
 
@@ -341,13 +357,6 @@ module tsf_close_control
       closed_slot <= '0;
       popped_valid <= 1'b0;
       popped_index <= '0;
-      for (int index = 0; index < CLOSE_QUEUE_DEPTH; index++) begin
-        entry_slot[index] <= '0;
-        entry_caps[index] <= '0;
-        entry_stamp[index] <= '0;
-      end
-      entry_timeout <= '0;
-      entry_slow <= '0;
     end else begin
       head <= head + QUEUE_INDEX_BITS'(grant);
       occupancy <= occupancy + (QUEUE_INDEX_BITS + 1)'(accepted_count) - (QUEUE_INDEX_BITS + 1)'(grant);
@@ -360,20 +369,8 @@ module tsf_close_control
       popped_index <= head;
       closed_valid <= close_fire;
       closed_slot <= close_slot;
-
-      for (int index = 0; index < CLOSE_QUEUE_DEPTH; index++) begin
-        if (4'(position_rank[index]) < accepted_count) begin
-          entry_slot[index] <= push_slot[position_rank[index]];
-          entry_timeout[index] <= push_timeout[position_rank[index]];
-        end
-      end
-
-      // Tag fields at the close, registered at C + 3. The mode is the one in use at edge C.
       mode_history <= {mode_history[0], mode_slow};
       if (close_fire) begin
-        entry_slow[close_index] <= mode_history[1];
-        entry_caps[close_index] <= mode_history[1] ? caps_slow : caps_fast;
-        entry_stamp[close_index] <= now - STAMP_BITS'(2);
         spacing <= mode_history[1] ? 5'(SPACING_SLOW - 1) : 5'(SPACING_FAST - 1);
       end else if (spacing != 5'd0) begin
         spacing <= spacing - 5'd1;
@@ -381,72 +378,199 @@ module tsf_close_control
     end
   end
 
+  // queue entries, one gate per entry
+  for (genvar index = 0; index < CLOSE_QUEUE_DEPTH; index++) begin : g_entry
+    logic pushing;
+    logic closing;
+    logic gate_enable;
+    logic gated_clk;
+    logic [4:0] slot_number;
+    logic by_timeout;
+    logic slow;
+    logic [9:0] caps;
+    logic [STAMP_BITS-1:0] stamp;
+
+    assign pushing = 4'(position_rank[index]) < accepted_count;
+    assign closing = close_fire && close_index == QUEUE_INDEX_BITS'(index);
+    assign gate_enable = reset | pushing | closing;
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        slot_number <= '0;
+        by_timeout <= 1'b0;
+        slow <= 1'b0;
+        caps <= '0;
+        stamp <= '0;
+      end else begin
+        if (pushing) begin
+          slot_number <= push_slot[position_rank[index]];
+          by_timeout <= push_timeout[position_rank[index]];
+        end
+
+        // Tag fields at the close, registered at C + 3. The mode is the one in use at edge C.
+        if (closing) begin
+          slow <= mode_history[1];
+          caps <= mode_history[1] ? caps_slow : caps_fast;
+          stamp <= now - STAMP_BITS'(2);
+        end
+      end
+    end
+
+    assign entry_slot[index] = slot_number;
+    assign entry_timeout[index] = by_timeout;
+    assign entry_slow[index] = slow;
+    assign entry_caps[index] = caps;
+    assign entry_stamp[index] = stamp;
+  end
+
   assign head_ready = closed_count != '0;
   assign head_slot = entry_slot[head];
 
-  // slot table
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_state[slot] <= SLOT_FREE;
-        slot_event[slot] <= '0;
-        slot_done[slot] <= '0;
-        slot_deadline[slot] <= '0;
-        last_event[slot] <= '0;
-      end
-      last_valid <= '0;
-      slot_overrun <= '0;
-      slot_mark <= '0;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (freeing[slot]) begin
-          slot_state[slot] <= SLOT_FREE;
-          slot_done[slot] <= '0;
-          slot_overrun[slot] <= 1'b0;
-          slot_mark[slot] <= 1'b0;
-        end else begin
-          if (close_fire && close_slot == 5'(slot)) begin
-            slot_state[slot] <= SLOT_CLOSED;
-          end else if (accepted[slot]) begin
-            slot_state[slot] <= SLOT_COMPLETE;
-          end else if (slot_state[slot] == SLOT_FREE && opening[slot]) begin
-            slot_state[slot] <= SLOT_OPEN;
-          end
-          slot_done[slot] <= done_next[slot];
+  // slot table, one gate per slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic releasing;
+    logic closed_here;
+    logic late_clear;
+    logic gate_enable;
+    logic gated_clk;
+    slot_state_t state;
+    logic [2:0] event_code;
+    logic [PLANES-1:0] done;
+    logic [11:0] deadline;
+    logic [2:0] late_event;
+    logic late_valid;
+    logic overrun;
+    logic mark;
+    logic trailer_completion;
+    logic timeout_completion;
+    logic [2:0] rank;
+    logic freed;
 
-          if (closed_valid && closed_slot == 5'(slot) && closed_overrun) begin
-            slot_overrun[slot] <= 1'b1;
+    assign releasing = release_valid && release_slot == 5'(slot);
+    assign closed_here = closed_valid && closed_slot == 5'(slot);
+    assign late_clear = slot_free[slot ^ SLOTS / 2] && opening[slot ^ SLOTS / 2];
+
+    // A completion needs a trailer or the deadline of this slot, and its pulse clears through the completing term
+    // at the next edge. A slot that a full queue frees is completing too, so the discard needs no term of its own.
+    assign gate_enable = reset | opening[slot] | trailer_hit[slot] | mark_hit[slot] | deadline_reached[slot]
+        | completing[slot] | slot_closing[slot] | releasing | closed_here | freed | (late_valid && late_clear)
+        | (rank != 3'd0) | completion_below[slot];
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    // completion pulses and rank
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        trailer_completion <= 1'b0;
+        timeout_completion <= 1'b0;
+        rank <= '0;
+      end else begin
+        trailer_completion <= trailer_complete_next[slot];
+        timeout_completion <= timeout_complete_next[slot];
+        rank <= group_rank_next[slot];
+      end
+    end
+
+    // slot state
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        state <= SLOT_FREE;
+        event_code <= '0;
+        done <= '0;
+        deadline <= '0;
+        late_event <= '0;
+        late_valid <= 1'b0;
+        overrun <= 1'b0;
+        mark <= 1'b0;
+      end else begin
+        if (freeing[slot]) begin
+          state <= SLOT_FREE;
+          done <= '0;
+          overrun <= 1'b0;
+          mark <= 1'b0;
+        end else begin
+          if (slot_closing[slot]) begin
+            state <= SLOT_CLOSED;
+          end else if (accepted[slot]) begin
+            state <= SLOT_COMPLETE;
+          end else if (state == SLOT_FREE && opening[slot]) begin
+            state <= SLOT_OPEN;
+          end
+          done <= done_next[slot];
+
+          if (closed_here && closed_overrun) begin
+            overrun <= 1'b1;
           end
 
           // Switch window marks count up to the edge before the close takes effect, C + 2.
-          if (mark_hit[slot] && (slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_COMPLETE
-              || (slot_state[slot] == SLOT_FREE && opening[slot])
-              || (closed_valid && closed_slot == 5'(slot)))) begin
-            slot_mark[slot] <= 1'b1;
+          if (mark_hit[slot] && (state == SLOT_OPEN || state == SLOT_COMPLETE
+              || (state == SLOT_FREE && opening[slot]) || closed_here)) begin
+            mark <= 1'b1;
           end
         end
 
         // A late packet is caught until the slot half a turn ahead opens. After that the same event number
         // belongs to the next turn of the event counter.
-        if (discarded[slot] || (close_fire && close_slot == 5'(slot))) begin
-          last_event[slot] <= slot_event[slot];
-          last_valid[slot] <= 1'b1;
-        end else if (slot_free[slot ^ SLOTS / 2] && opening[slot ^ SLOTS / 2]) begin
-          last_valid[slot] <= 1'b0;
+        if (discarded[slot] || slot_closing[slot]) begin
+          late_event <= event_code;
+          late_valid <= 1'b1;
+        end else if (late_clear) begin
+          late_valid <= 1'b0;
         end
 
-        if (slot_state[slot] == SLOT_FREE && opening[slot]) begin
-          slot_event[slot] <= opening_event[slot];
-          slot_deadline[slot] <= cycle + timeout_cycles;
+        if (state == SLOT_FREE && opening[slot]) begin
+          event_code <= opening_event[slot];
+          deadline <= cycle + timeout_cycles;
         end
       end
     end
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        freed <= 1'b0;
+      end else begin
+        freed <= freeing[slot];
+      end
+    end
+
+    assign slot_state[slot] = state;
+    assign slot_event[slot] = event_code;
+    assign slot_done[slot] = done;
+    assign slot_deadline[slot] = deadline;
+    assign last_event[slot] = late_event;
+    assign last_valid[slot] = late_valid;
+    assign slot_overrun[slot] = overrun;
+    assign slot_mark[slot] = mark;
+    assign trailer_complete[slot] = trailer_completion;
+    assign timeout_complete[slot] = timeout_completion;
+    assign group_rank[slot] = rank;
+    assign freed_slots[slot] = freed;
   end
 
-  // tag of the granted event
+  // tag of the granted event, behind a gate that opens on the grant
   assign popped_slot = entry_slot[popped_index];
+  assign tag_enable = reset | popped_valid;
 
-  always_ff @(posedge clk) begin
+  tsf_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (reset) begin
       load_tag <= '0;
     end else if (popped_valid) begin
@@ -461,15 +585,13 @@ module tsf_close_control
     end
   end
 
-  // word flags and freed slots
+  // word flags
   always_ff @(posedge clk) begin
     if (reset) begin
       word_flags <= '0;
-      freed_slots <= '0;
     end else begin
       word_flags <= builder_flags[0] | builder_flags[1] | builder_flags[2] | builder_flags[3]
           | builder_flags[4] | builder_flags[5] | (8'(|discarded) << FLAG_QUEUE_OVERFLOW);
-      freed_slots <= freeing;
     end
   end
 

@@ -731,6 +731,7 @@ module tsf_slice
   tsf_close_control u_close (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .slice_index     (slice_index),
     .timeout         ({3'b000, timeout}),
     .caps_fast       (caps_fast),
