@@ -130,10 +130,11 @@ foreach port [$block getBTerms] {
     $net setDoNotTouch 1
 }
 
-# Array clock gates as leaf drivers
-# Each array's gate is copied until every copy drives one small leaf of registers, placed in its
-# middle, so the gates sit at the bottom of the tree and their enables reach them late. The gate
-# cell comes in one weak size only, so its leaves are smaller than those of the tree's buffers.
+# Clock gates as leaf drivers
+# Each gate is copied until every copy drives one small leaf of registers, placed in its middle,
+# so the gates sit at the bottom of the tree and their enables reach them late. The gate cell comes
+# in one weak size only, so its leaves are smaller than those of the tree's buffers, and a larger
+# leaf puts its registers later than the tree's balance allows for.
 set gate_master [$db findMaster sg13g2_lgcp_1]
 set gate_report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 foreach gate [$block getInsts] {
