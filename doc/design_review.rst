@@ -144,3 +144,112 @@ Second review
      - Fixed in the specification: the flag passes through a two-flop ``pclk`` synchronizer before any logic reads it;
        the asynchronous set still catches short pulses.
      - ``reset_core`` run, phases 3 and 5 (a write waiting when ``rst_n`` falls); sign-off ``crossings``
+
+Release 1.2 power plan
+----------------------
+
+The plan of run power-01 (four gating steps and larger gate leaves in the clock tree) was reviewed against the
+release 1.1 RTL, the constraints and the clock tree stage, together with the first gated RTL of the configuration unit
+(a633772), the event builder and seed queue (2fc61a9, a614c3a) and the tree stage of commit 1135324. Rows are numbered
+on from the second review. Module faults were shown by simulating the gated module beside the release 1.1 module on
+the same inputs, and tree faults by running the tree stage on release 1.1's stitched layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P7
+     - The tree stage of 1135324 picks the array gates by ``^u_search/g_bank\[\d+\]\.u_[xy]\d/u_gate$``, but the gate
+       cells are named ``u_search/g_bank[0].u_x1/u_gate/u_cell``, so no array gate matches and all ten get leaves of
+       five registers. On release 1.1's stitched layout ``clock_gates.rpt`` lists 39 and 42 copies per array gate
+       instead of 64 and 70, the worst clock slew at the typical corner rises from 111.2 to 150.6 ps on placement
+       estimates (ten pins over 150 ps), and insertion from 2.537 to 2.573 ns.
+     - must fix before layout
+     - Match the cell (``/u_gate/u_cell$``), and have the stage stop when an array gate copy drives more than
+       ``CTS_GATE_LEAF_SIZE`` registers.
+     - sign-off ``electrical`` (clock slew); ``clock_gates.rpt`` at each build
+   * - P8
+     - Step 5 and ``CTS_QUIET_GATE_LEAF_SIZE = 5``. The slew of an edge that a gate passes does not depend on how
+       often the gate opens, and ``sg13g2_lgcp_1`` is the only size. Four registers a copy already gave 165.5 ps against
+       the 150 ps limit in run signoff-01. Five give 150.6 ps on estimates (P7's run), and release 1.1's routed layout
+       reads 128.5 ps where the same estimate read 111.2 ps, so about 174 ps after routing.
+     - must fix before layout
+     - Keep every gate at three registers a copy (``CTS_QUIET_GATE_LEAF_SIZE = 3``). Step 5 then saves nothing and
+       the plan's 1.4 uW a register for the gate and its tree stands.
+     - sign-off ``electrical`` (clock slew)
+   * - P9
+     - Step 1 opens "the other configuration registers" only by reset, a write or a read, but 23 registers of
+       ``tsf_config`` load without one: the switch window (``mode_request``, ``switch_window``, ``window_count``),
+       ``err_status``, the handshake flags and four synchronizer flops. With the window and the status behind the
+       write gate, MODE = 1 is taken at edge 11, which opens the window, and the core sees slow mode from edge 21.
+       MODE = 0 is taken at edge 23 while the window is open. Release 1.1 closes the window at 37 and passes the held
+       request on at 38, while the gated copy counts down only at 23 and then stops, so the window never closes, the
+       mux stays slow and every later event carries flag 7. An unmasked flag 0 at edge 86 never sets
+       ``ERR_STATUS[0]``.
+     - should fix
+     - Name the gated groups in the plan. Commit a633772 already gates only the offset tables, the settings and
+       ``reg_rdata`` (2,544 registers) and leaves these 23 on the free clock, and it matched release 1.1 in 200,000
+       random cycles with 13,162 writes, MODE writes in open windows and resets among them.
+     - ``switch`` run (window never closes); register-trace check for the held MODE write
+   * - P10
+     - Step 2's "about 1,300" registers include 192 that load from next-state logic in every cycle
+       (``deadline_reached``, ``group_rank``, ``trailer_complete``, ``timeout_complete``). Their update is every cycle.
+       With ``deadline_reached`` behind its slot's update gate, plane y1 opens slot 3 with ``TIMEOUT`` 20 and sends no
+       trailer. Release 1.1 registers the timeout completion 20 edges after the opening request (T + 2) and the close one
+       edge later, while the gated slot never completes, so the event never leaves and its slot is never freed.
+     - must fix before layout
+     - Gate only the slot table and the close queue entries (1,144 registers) and leave the 192 on the free clock, or
+       also open ``deadline_reached``'s gate while its slot is not free (that variant matched release 1.1).
+     - ``timeouts`` run; register-trace check
+   * - P11
+     - Recomputed from the sign-off's instance table with 1.1 uW of leaf clock and 1.4 uW of gate overhead a register
+       (P8), the steps save 9.9, 4.1, 3.7 and 2.9 mW (step 4 keeps about 0.3 mW, because a pop opens all 16 gates of
+       its bank in 8.4% of cycles). All four give 62.7 mW, but steps 1 and 2 alone give 69.3 mW, not 68.0 mW, which is
+       0.7 mW under the goal.
+     - should fix
+     - Plan all four steps for release 1.2 and keep the idle pipeline stages as the reserve.
+     - sign-off ``power`` on the first gated layout
+   * - P12
+     - A seed write and a pop of one bank in the same cycle keep the write and lose the pop in release 1.1, and
+       a614c3a keeps that exactly (5,087 such cycles in 200,000 random ones, no difference). The queue's comment says the
+       case can't occur, but no check holds the search engine to it, and a gate that opened on every pop would shift
+       the queue under the write.
+     - note
+     - Bind an assertion that no bank takes a seed write and a pop in the same cycle.
+     - new assertion in ``tests/netlist/tsf_assertions.sv``
+
+Each module comparison was also run once against a broken copy to see that it fails: a ``reg_rdata`` gate opened
+only by reads (74,255 cycles differ), a hit count gate without the free term, and seed gates opened by every pop.
+
+Checked and not shown to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - what was found
+   * - hit counts (2fc61a9)
+     - Same values as release 1.1 in every cycle of 200,000 random ones, with 2,676 buffer writes, 1,006 frees beside a
+       write and resets among them.
+   * - test enable
+     - ``scan_en`` reaches the test enable of every new gate in a633772, 2fc61a9 and a614c3a.
+   * - setup of the enables
+     - In release 1.1 the worst setup slack at the registers of the four steps is 1.07 ns (``u_close/last_event``,
+       func_fast, slow corner, routed parasitics), and 2.2 ns or more for the offset tables and hit counts. A gate copy
+       of three registers clocks them about 0.2 ns after its own clock pin at the slow corner, and the enable must be
+       there first, so about 0.8 ns would be left.
+   * - insertion and skew
+     - Not shown. The registers of steps 1 to 4 lag the ungated ones by one gate delay, as the arrays' registers do
+       today, so the latest sink should move little. Release 1.1 has 0.19 ns of insertion margin and 0.12 ns of skew
+       margin, and ``make clock-tree`` on the first gated layout decides.
+   * - hold at the fast corner
+     - Not shown. Paths from ungated registers into gated ones (the hit counts from ``write_address``, scan hops) lose
+       the gate's delay of hold margin, which the flow's hold repair pads.
+   * - close control RTL
+     - Not reviewed, because no gated close control had been committed when this review ended.
