@@ -149,10 +149,12 @@ Release 1.2 power plan
 ----------------------
 
 The plan of run power-01 (four gating steps and larger gate leaves in the clock tree) was reviewed against the
-release 1.1 RTL, the constraints and the clock tree stage, together with the first gated RTL of the configuration unit
-(a633772), the event builder and seed queue (2fc61a9, a614c3a) and the tree stage of commit 1135324. Rows are numbered
-on from the second review. Module faults were shown by simulating the gated module beside the release 1.1 module on
-the same inputs, and tree faults by running the tree stage on release 1.1's stitched layout.
+release 1.1 RTL, the constraints and the clock tree stage, together with the gated RTL of the configuration unit
+(e67fffa), the event builder (3724a3e), the seed queue (8ad00d7) and close control (c7e21fa), and the tree stage of
+commit 1135324. Rows are numbered on from the second review. Each gated module was simulated beside its release 1.1
+module on the same random inputs, resets included, and compared at every edge, and the plan's wording was tried the
+same way on copies of release 1.1 with the gates it names. Tree faults were shown by running the tree stage on
+release 1.1's stitched layout.
 
 .. list-table::
    :header-rows: 1
@@ -192,39 +194,43 @@ the same inputs, and tree faults by running the tree stage on release 1.1's stit
        mux stays slow and every later event carries flag 7. An unmasked flag 0 at edge 86 never sets
        ``ERR_STATUS[0]``.
      - should fix
-     - Name the gated groups in the plan. Commit a633772 already gates only the offset tables, the settings and
-       ``reg_rdata`` (2,544 registers) and leaves these 23 on the free clock, and it matched release 1.1 in 200,000
-       random cycles with 13,162 writes, MODE writes in open windows and resets among them.
-     - ``switch`` run (window never closes); register-trace check for the held MODE write
+     - Name the gated groups in the plan. Commit e67fffa already gates only the offset tables, the settings and
+       ``reg_rdata`` (2,544 registers) and leaves these 23 on the free clock. It matched release 1.1 in 200,000 random
+       cycles with 13,162 writes, MODE writes in open windows among them.
+     - ``switch`` run (the window never closes); register-trace check for the held MODE write
    * - P10
      - Step 2's "about 1,300" registers include 192 that load from next-state logic in every cycle
-       (``deadline_reached``, ``group_rank``, ``trailer_complete``, ``timeout_complete``). Their update is every cycle.
-       With ``deadline_reached`` behind its slot's update gate, plane y1 opens slot 3 with ``TIMEOUT`` 20 and sends no
-       trailer. Release 1.1 registers the timeout completion 20 edges after the opening request (T + 2) and the close one
-       edge later, while the gated slot never completes, so the event never leaves and its slot is never freed.
-     - must fix before layout
-     - Gate only the slot table and the close queue entries (1,144 registers) and leave the 192 on the free clock, or
-       also open ``deadline_reached``'s gate while its slot is not free (that variant matched release 1.1).
+       (``deadline_reached``, ``group_rank``, ``trailer_complete``, ``timeout_complete``). With ``deadline_reached``
+       behind its slot's update gate, plane y1 opens slot 3 with ``TIMEOUT`` 20 and sends no trailer. Release 1.1
+       registers the timeout completion 20 edges after the opening request (T + 2) and the close one edge later, while
+       the gated slot never completes, so the event never leaves and its slot is never freed.
+     - should fix
+     - Name the gated groups and their openings in the plan. Commit c7e21fa leaves ``deadline_reached`` on the free
+       clock and opens each slot's gate also for a trailer or deadline of a lower slot of its group and while its rank
+       is not 0. It matched release 1.1 in 300,000 random cycles with 15,904 closes, 20,110 timeout completions, 4,014
+       discards and 95 completions of rank above 0.
      - ``timeouts`` run; register-trace check
    * - P11
-     - Recomputed from the sign-off's instance table with 1.1 uW of leaf clock and 1.4 uW of gate overhead a register
-       (P8), the steps save 9.9, 4.1, 3.7 and 2.9 mW (step 4 keeps about 0.3 mW, because a pop opens all 16 gates of
-       its bank in 8.4% of cycles). All four give 62.7 mW, but steps 1 and 2 alone give 69.3 mW, not 68.0 mW, which is
-       0.7 mW under the goal.
-     - should fix
-     - Plan all four steps for release 1.2 and keep the idle pipeline stages as the reserve.
+     - The estimates, recomputed from the sign-off's instance table with the plan's 1.1 uW of leaf clock and 1.4 uW of
+       gate overhead a register (P8), are 9.9 mW for step 1 (2,544 registers, not 2,506 for 10.5 mW), 4.1 mW for the
+       1,144 registers of the slot table and queue, up to 5.0 mW for the 1,368 that c7e21fa gates less their extra
+       openings, 3.7 mW for step 3, and 2.9 mW for step 4, which keeps about 0.3 mW because a pop opens all 16 gates of
+       its bank in 8.4% of cycles. Steps 1 and 2 then leave 68.4 to 69.3 mW, not 68.0 mW, and all four about 62 mW.
+     - note
+     - Count on all four steps for release 1.2, with the idle pipeline stages as the reserve.
      - sign-off ``power`` on the first gated layout
    * - P12
      - A seed write and a pop of one bank in the same cycle keep the write and lose the pop in release 1.1, and
-       a614c3a keeps that exactly (5,087 such cycles in 200,000 random ones, no difference). The queue's comment says the
+       8ad00d7 keeps that exactly (5,087 such cycles in 200,000 random ones, no difference). The queue's comment says the
        case can't occur, but no check holds the search engine to it, and a gate that opened on every pop would shift
        the queue under the write.
      - note
      - Bind an assertion that no bank takes a seed write and a pop in the same cycle.
      - new assertion in ``tests/netlist/tsf_assertions.sv``
 
-Each module comparison was also run once against a broken copy to see that it fails: a ``reg_rdata`` gate opened
-only by reads (74,255 cycles differ), a hit count gate without the free term, and seed gates opened by every pop.
+Each comparison was also run once against a broken copy to see that it fails: a ``reg_rdata`` gate opened only by
+reads (74,255 of 200,000 cycles differ), a hit count gate without the free term, seed gates opened by every pop, and
+slot gates without the lower slots' term (17,104 of 300,000 cycles differ).
 
 Checked and not shown to fail:
 
@@ -234,11 +240,11 @@ Checked and not shown to fail:
 
    * - item
      - what was found
-   * - hit counts (2fc61a9)
+   * - hit counts (3724a3e)
      - Same values as release 1.1 in every cycle of 200,000 random ones, with 2,676 buffer writes, 1,006 frees beside a
        write and resets among them.
    * - test enable
-     - ``scan_en`` reaches the test enable of every new gate in a633772, 2fc61a9 and a614c3a.
+     - ``scan_en`` reaches the test enable of every new gate in e67fffa, 3724a3e, 8ad00d7 and c7e21fa.
    * - setup of the enables
      - In release 1.1 the worst setup slack at the registers of the four steps is 1.07 ns (``u_close/last_event``,
        func_fast, slow corner, routed parasitics), and 2.2 ns or more for the offset tables and hit counts. A gate copy
@@ -251,5 +257,3 @@ Checked and not shown to fail:
    * - hold at the fast corner
      - Not shown. Paths from ungated registers into gated ones (the hit counts from ``write_address``, scan hops) lose
        the gate's delay of hold margin, which the flow's hold repair pads.
-   * - close control RTL
-     - Not reviewed, because no gated close control had been committed when this review ended.
