@@ -47,6 +47,25 @@ module tsf_memory_assertion (
 
 endmodule
 
+// A seed queue never takes a write in the cycle of a pop, nor a write while it holds 16 seeds. Release 1.1 keeps the
+// write and drops the pop, and the entries' clock gates, opened by a pop only without a write, keep that too, but
+// neither case is meant to occur.
+module tsf_seed_queue_assertion (
+  input logic       clk,
+  input logic       reset,
+  input logic       write,
+  input logic       pop,
+  input logic [4:0] count
+);
+
+  assert property (@(posedge clk) disable iff (reset) write |-> !pop)
+    else $error("%m: seed written and popped in the same cycle");
+
+  assert property (@(posedge clk) disable iff (reset) write |-> count < 5'd16)
+    else $error("%m: seed written into a full queue");
+
+endmodule
+
 bind tsf_search_engine tsf_bank_assertion u_bank_assertion (
   .clk           (clk),
   .reset         (reset),
@@ -74,4 +93,12 @@ bind tsf_record_ram tsf_memory_assertion u_memory_assertion (
   .scan_en      (scan_en),
   .write_enable (u_ram.A_MEN),
   .read_enable  (u_ram.B_MEN)
+);
+
+bind tsf_seed_queue tsf_seed_queue_assertion u_seed_queue_assertion (
+  .clk   (clk),
+  .reset (reset),
+  .write (write),
+  .pop   (pop),
+  .count (count)
 );
