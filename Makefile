@@ -31,6 +31,7 @@ help:
 	@echo "make views           hand-off views (GDS, LEF, Liberty and SDC for each mode and corner, netlist, DEF, SPEF)"
 	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
+	@echo "make footprint       the LEF's SIZE and PIN sections and the memories' places against release 1.1's"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
 	@echo "make checks          own checks: assertions register-trace mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
@@ -64,6 +65,7 @@ signoff: $(FINAL_GDS)
 		CLOCK_TREE_STAGE=$(ECO_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) -k check-handoff-sdc check-models VIEW_SPEF_DIR=build/signoff/full/parasitics || status=1; \
+	$(MAKE) footprint || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, a Liberty model for each mode and corner, netlist, DEF, SPEF and SDC.
@@ -88,6 +90,11 @@ power-breakdown: $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) --only power -j $(THREADS) --out $(POWER_RUN)
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(FINAL_NETLIST) > build/power_breakdown.md
 	cat build/power_breakdown.md
+
+# Footprint against release 1.1's: the LEF's SIZE and PIN sections and the memories' places
+.PHONY: footprint
+footprint: $(VIEW_LEF) $(FINAL_GDS)
+	$(PYTHON) scripts/check_footprint.py $(VIEW_LEF) $(FINAL_DEF)
 
 # Own checks
 check-floorplan: $(PLACED_DB)

@@ -132,6 +132,7 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model and an SDC for each mode and corner, netlist, DEF, SPEF |
 | `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
 | `make check-models` | each Liberty model against the flat timing of the routed layout |
+| `make footprint` | the LEF's SIZE and PIN sections and the memories' places against release 1.1's |
 | `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
 | `make power-breakdown` | the sign-off's power check on the final layout, then its figure by class, unit and register group |
 | `make equivalence-place` | placed netlist against the RTL |
