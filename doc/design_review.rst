@@ -150,7 +150,7 @@ Release 1.2 power plan
 
 The plan of run power-01 (four gating steps and larger gate leaves in the clock tree) was reviewed against the
 release 1.1 RTL, the constraints and the clock tree stage, together with the gated RTL of the configuration unit
-(e67fffa), the event builder (3724a3e), the seed queue (8ad00d7) and close control (c7e21fa), and the tree stage of
+(e67fffa), the event builder (3724a3e), the seed queue (8ad00d7) and close control (81f87a4), and the tree stage of
 commit 1135324. Rows are numbered on from the second review. Each gated module was simulated beside its release 1.1
 module on the same random inputs, resets included, and compared at every edge, and the plan's wording was tried the
 same way on copies of release 1.1 with the gates it names. Tree faults were shown by running the tree stage on
@@ -172,8 +172,8 @@ release 1.1's stitched layout.
        instead of 64 and 70, the worst clock slew at the typical corner rises from 111.2 to 150.6 ps on placement
        estimates (ten pins over 150 ps), and insertion from 2.537 to 2.573 ns.
      - must fix before layout
-     - Match the cell (``/u_gate/u_cell$``), and have the stage stop when an array gate copy drives more than
-       ``CTS_GATE_LEAF_SIZE`` registers.
+     - Fixed with P8 (63f96bb): every gate's copies drive three registers again, so no pattern picks the array gates
+       out. The first gated layout had already shown the fault through insertion (2.918 ns) and skew (0.621 ns).
      - sign-off ``electrical`` (clock slew); ``clock_gates.rpt`` at each build
    * - P8
      - Step 5 and ``CTS_QUIET_GATE_LEAF_SIZE = 5``. The slew of an edge that a gate passes does not depend on how
@@ -181,8 +181,8 @@ release 1.1's stitched layout.
        the 150 ps limit in run signoff-01. Five give 150.6 ps on estimates (P7's run), and release 1.1's routed layout
        reads 128.5 ps where the same estimate read 111.2 ps, so about 174 ps after routing.
      - must fix before layout
-     - Keep every gate at three registers a copy (``CTS_QUIET_GATE_LEAF_SIZE = 3``). Step 5 then saves nothing and
-       the plan's 1.4 uW a register for the gate and its tree stands.
+     - Fixed (63f96bb): every gate is kept at three registers a copy and the setting is gone. Step 5 then saves
+       nothing and the plan's 1.4 uW a register for the gate and its tree stands.
      - sign-off ``electrical`` (clock slew)
    * - P9
      - Step 1 opens "the other configuration registers" only by reset, a write or a read, but 23 registers of
@@ -205,7 +205,7 @@ release 1.1's stitched layout.
        registers the timeout completion 20 edges after the opening request (T + 2) and the close one edge later, while
        the gated slot never completes, so the event never leaves and its slot is never freed.
      - should fix
-     - Name the gated groups and their openings in the plan. Commit c7e21fa leaves ``deadline_reached`` on the free
+     - Name the gated groups and their openings in the plan. Commit 81f87a4 leaves ``deadline_reached`` on the free
        clock and opens each slot's gate also for a trailer or deadline of a lower slot of its group and while its rank
        is not 0. It matched release 1.1 in 300,000 random cycles with 15,904 closes, 20,110 timeout completions, 4,014
        discards and 95 completions of rank above 0.
@@ -213,7 +213,7 @@ release 1.1's stitched layout.
    * - P11
      - The estimates, recomputed from the sign-off's instance table with the plan's 1.1 uW of leaf clock and 1.4 uW of
        gate overhead a register (P8), are 9.9 mW for step 1 (2,544 registers, not 2,506 for 10.5 mW), 4.1 mW for the
-       1,144 registers of the slot table and queue, up to 5.0 mW for the 1,368 that c7e21fa gates less their extra
+       1,144 registers of the slot table and queue, up to 5.0 mW for the 1,368 that 81f87a4 gates less their extra
        openings, 3.7 mW for step 3, and 2.9 mW for step 4, which keeps about 0.3 mW because a pop opens all 16 gates of
        its bank in 8.4% of cycles. Steps 1 and 2 then leave 68.4 to 69.3 mW, not 68.0 mW, and all four about 62 mW.
      - note
@@ -225,7 +225,8 @@ release 1.1's stitched layout.
        case can't occur, but no check holds the search engine to it, and a gate that opened on every pop would shift
        the queue under the write.
      - note
-     - Bind an assertion that no bank takes a seed write and a pop in the same cycle.
+     - Fixed: ``tsf_seed_queue_assertion`` is bound into every seed queue and fails on a write in the cycle of a pop
+       or into a full queue.
      - new assertion in ``tests/netlist/tsf_assertions.sv``
 
 Each comparison was also run once against a broken copy to see that it fails: a ``reg_rdata`` gate opened only by
@@ -244,7 +245,7 @@ Checked and not shown to fail:
      - Same values as release 1.1 in every cycle of 200,000 random ones, with 2,676 buffer writes, 1,006 frees beside a
        write and resets among them.
    * - test enable
-     - ``scan_en`` reaches the test enable of every new gate in e67fffa, 3724a3e, 8ad00d7 and c7e21fa.
+     - ``scan_en`` reaches the test enable of every new gate in e67fffa, 3724a3e, 8ad00d7 and 81f87a4.
    * - setup of the enables
      - In release 1.1 the worst setup slack at the registers of the four steps is 1.07 ns (``u_close/last_event``,
        func_fast, slow corner, routed parasitics), and 2.2 ns or more for the offset tables and hit counts. A gate copy
