@@ -25,6 +25,13 @@ sdc = ["constraints/tsf_slice_func_slow.sdc"]
 name = "scan_shift"
 sdc = ["constraints/tsf_slice_scan_shift.sdc"]
 
+[[extra_bench]]
+top = "tsf_slice_extra_tb"
+files = ["tests/bench/tsf_slice_extra_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_held_slot", "+test=taken_slot"]
+
 [power]
 workload = "test=workload"
 from_ns = 34335.5
