@@ -150,6 +150,7 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `rtl/` | SystemVerilog, one module per file; top `tsf_slice` |
 | `model/` | reference model, its tests and the vector generator |
 | `tb/`, `tests/cases/` | top-level testbench and its vectors; bad inputs of the project's own checks |
+| `tests/bench/` | extra testbench of directed runs, which the sign-off's coverage and mutants checks add to the main one |
 | `constraints/` | SDC for func_fast, func_slow and scan_shift |
 | `flow/` | layout scripts and settings: floorplan, scan, power grid, placement, clock tree, routing, ECO, views |
 | `tools/` | tool include, synthesis script and tool notes |
