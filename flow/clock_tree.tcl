@@ -151,19 +151,14 @@ foreach gate [$block getInsts] {
     set groups [expr {([llength $registers] + $gate_leaf_size - 1) / $gate_leaf_size}]
     set index 0
     foreach group [split_by_place $registers $groups] {
-        if {$index == 0} {
-            set copy $gate
-            set net $gated
-        } else {
-            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf_$index"]
-            [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
-            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-            set net [odb::dbNet_create $block "[$gated getName]_leaf_$index"]
-            [$copy findITerm GCLK] connect $net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $net
-            }
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf_$index"]
+        [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        set net [odb::dbNet_create $block "[$gated getName]_leaf_$index"]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
         }
         set xs [lmap iterm $group { lindex [centre $iterm] 0 }]
         set ys [lmap iterm $group { lindex [centre $iterm] 1 }]
