@@ -350,16 +350,87 @@ set_dont_use {
 }
 estimate_parasitics -placement
 
-# Memory clocks delayed to their lead
-# Each memory's target lies the lead ahead of the mean clock of the registers that exchange data with
-# it, so that its read data leaves early and its inputs keep their hold. Delay cells and buffers,
-# largest first, fill the gap in front of the branch's last buffer without passing the target.
+# Latest registers
+# The tree builder pads the ungated registers up to the gated ones, whose gate copy adds a stage, with
+# small cells, and overshoots on some branches. The smallest cell on the clock path of the latest
+# register is sized up one step at a time, until no register arrives after CTS_INSERTION_AIM or that
+# path has no cell left to size.
 proc late_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene func_fast_slow -digits 4 $pin]
     regexp {\(core_clk \^\) r [-0-9.]+:([0-9.]+)} $text -> late
     return $late
 }
 
+proc clock_path_cells {pin} {
+    set cells {}
+    while {1} {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return $cells
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_lgcp_1$} $master]} {
+            set pin "[get_full_name $cell]/CLK"
+        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![string match clock_trunk_buffer_* [get_full_name $cell]]} {
+            lappend cells $cell
+            set pin "[get_full_name $cell]/A"
+        } else {
+            return $cells
+        }
+    }
+}
+
+set size_report [open $::env(REPORTS_DIR)/clock_latest.rpt w]
+set aim $::env(CTS_INSERTION_AIM)
+set late_pins {}
+dict for {pin late} [clock_arrivals func_fast_slow core_clk] {
+    if {![string match *_CLK $pin] && $late > $aim - 0.05} {
+        dict set late_pins $pin $late
+    }
+}
+set sized {}
+while {[dict size $late_pins] && [llength $sized] < 100} {
+    lassign [lsort -real -decreasing -stride 2 -index 1 $late_pins] latest late
+    if {$late <= $aim} {
+        break
+    }
+    set choice ""
+    set smallest 99
+    foreach cell [clock_path_cells $latest] {
+        regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [get_property $cell ref_name] -> family drive
+        if {$drive < 16 && $drive < $smallest} {
+            set choice $cell
+            set smallest $drive
+            set larger ${family}_[expr {$drive * 2}]
+        }
+    }
+    if {$choice eq ""} {
+        puts $size_report [format "%-60s %7.3f  no cell left to size" $latest $late]
+        break
+    }
+    puts $size_report [format "%-60s %7.3f  %s to %s" $latest $late [get_full_name $choice] $larger]
+    replace_cell $choice $larger
+    lappend sized $choice
+    estimate_parasitics -placement
+    dict for {pin late} $late_pins {
+        dict set late_pins $pin [late_arrival $pin]
+    }
+}
+foreach cell $sized {
+    set_dont_touch $cell
+}
+detailed_placement
+estimate_parasitics -placement
+puts $size_report [format "\n%d cells sized; latest register %.3f ns against the aim of %.3f ns, func_fast at the slow corner." \
+    [llength $sized] [lindex [lsort -real -decreasing -stride 2 -index 1 $late_pins] 1] $aim]
+close $size_report
+
+# Memory clocks delayed to their lead
+# Each memory's target lies the lead ahead of the mean clock of the registers that exchange data with
+# it, so that its read data leaves early and its inputs keep their hold. Delay cells and buffers,
+# largest first, fill the gap in front of the branch's last buffer without passing the target.
 set register_arrivals [clock_arrivals func_fast_slow core_clk]
 set latest_register 0.0
 dict for {pin late} $register_arrivals {
