@@ -49,6 +49,26 @@ proc split_by_place {pins groups} {
     concat [split_by_place $first $first_groups] [split_by_place $second [expr {$groups - $first_groups}]]
 }
 
+# Splits a group of pins in halves until each part spans at most the given length (um, x plus y)
+proc split_by_span {pins span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $pins] < 2} {
+        return [list $pins]
+    }
+    set xs [lmap iterm $pins { lindex [centre $iterm] 0 }]
+    set ys [lmap iterm $pins { lindex [centre $iterm] 1 }]
+    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$extent <= $span} {
+        return [list $pins]
+    }
+    set parts {}
+    foreach half [split_by_place $pins 2] {
+        lappend parts {*}[split_by_span $half $span]
+    }
+    return $parts
+}
+
 # Clock mux beside its pins
 # The placer draws the mux towards the registers that its root drives. It belongs next to the
 # clock pins, so that the way ahead of the tree stays short, and the trunk starts there. Its own
@@ -134,7 +154,10 @@ foreach port [$block getBTerms] {
 # Each gate is copied until every copy drives one small leaf of registers, placed in its middle,
 # so the gates sit at the bottom of the tree and their enables reach them late. The gate cell comes
 # in one weak size only, so its leaves are smaller than those of the tree's buffers, and a larger
-# leaf puts its registers later than the tree's balance allows for.
+# leaf puts its registers later than the tree's balance allows for. A group of registers that lie
+# apart is split further, because the weak cell's edge slows down on long wires. Every group gets a copy, the
+# first one too: the tree builder balances the gate's own cell as a plain register, so registers
+# left on it came out late. The gate's own cell stays, clocked, with no load.
 set gate_master [$db findMaster sg13g2_lgcp_1]
 set gate_report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 foreach gate [$block getInsts] {
@@ -149,8 +172,12 @@ foreach gate [$block getInsts] {
         }
     }
     set groups [expr {([llength $registers] + $gate_leaf_size - 1) / $gate_leaf_size}]
-    set index 0
+    set leaves {}
     foreach group [split_by_place $registers $groups] {
+        lappend leaves {*}[split_by_span $group $::env(CTS_GATE_LEAF_SPAN)]
+    }
+    set index 0
+    foreach group $leaves {
         set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf_$index"]
         [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
         [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
@@ -166,7 +193,7 @@ foreach gate [$block getInsts] {
         $copy setPlacementStatus PLACED
         incr index
     }
-    puts $gate_report [format "%-40s %4d registers %3d gates" [plain_name $gate] [llength $registers] $groups]
+    puts $gate_report [format "%-40s %4d registers %3d gates" [plain_name $gate] [llength $registers] [llength $leaves]]
 }
 close $gate_report
 detailed_placement
