@@ -133,42 +133,10 @@ names start with ``spare_`` and each group's cells share a number (``spare_17_na
 spare flop's clock is tied low, so a metal-only fix connects a spare to the logic and, for a flop, to a leaf of the
 clock tree. The specification's floorplan section lists the mix.
 
-Release 1.1 used 13 of them in its metal-only ECO (``make eco-metal``, ``flow/eco_metal.tcl``, run record eco-metal-01):
-eight inverters, two NOR2, one NAND2 and two muxes in groups 54, 57, 62, 63 and 65, with no cell added, moved or
-resized. Left for later fixes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - 1.0
-     - 1.1
-   * - inverters (``inv_2``)
-     - 400
-     - 392
-   * - NAND2 (``nand2_2``)
-     - 200
-     - 199
-   * - NOR2 (``nor2_2``)
-     - 200
-     - 198
-   * - AOI21 (``a21oi_2``)
-     - 100
-     - 100
-   * - OAI21 (``o21ai_1``)
-     - 100
-     - 100
-   * - 2:1 muxes (``mux2_2``)
-     - 100
-     - 98
-   * - scan flops (``sdfrbpq_1``)
-     - 50
-     - 50
-
-A used spare leaves the tie net that held its inputs with fewer loads; the tie cells stay. ``flow/eco_metal.tcl`` takes
-a plan of gates (``scripts/eco_plan.py`` writes 1.1's from the routed 1.0 netlist), gives each gate the free spare that
-costs least wire, the gates on the paths with least slack first, routes only the nets whose pins changed, and cures
-antennas by a change of layer alone.
+Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Release 1.2
+is a new layout on all layers and carries the full set of 1,550 again, in the same groups and mix. The planner and
+script of 1.1's metal-only ECO stay at tag v1.1: they find 1.1's nets by name and function and would need a new plan
+for any other change.
 
 The layout flow ends with a post-route ECO stage (``make eco``, ``flow/eco.tcl``). It times the routed layout with
 extracted parasitics at both corners and, where a margin is missed, repairs it with new and resized cells, reroutes
@@ -179,9 +147,9 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from a fresh checkout: it builds the layout, has the
 sign-off extract the parasitics, and writes the LEF, the timing models and the SDCs from the final database.
-``make eco-views`` writes release 1.1's into ``build/eco/views`` from the ECO's database, with the same scripts and the
-same files. Their LEF equals 1.0's byte for byte, since the ECO changes no pin, blockage or outline, so a chip floorplan
-made with 1.0 stands; the netlist, GDS, SPEF, models and SDCs are 1.1's.
+From release 1.2 on the views are those of the new layout. Its outline, pins and memory places are release 1.1's
+(``make footprint`` compares the LEF's SIZE and PIN sections, in order, and the memories' places with 1.1's), so a
+chip floorplan made with 1.0 or 1.1 stands; the netlist, GDS, SPEF, models and SDCs are new.
 
 .. list-table::
    :header-rows: 1

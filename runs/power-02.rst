@@ -1,0 +1,192 @@
+Release 1.2 power recovery: gated RTL and its first closed layout
+=================================================================
+
+Release 1.2 gates the register groups that run power-01 found clocked in every cycle while they hold their value.
+This record covers the RTL, its checks, the layouts that were tried on the way to a closed one, and the power
+that the sign-off measures on it, against release 1.1's breakdown.
+
+RTL
+---
+
+Every gate is the existing ``tsf_clock_gate`` with ``scan_en`` as its test enable, and every enable is open in
+reset. Each register keeps its own load condition inside its gated block, so a gate only removes edges in which
+its whole group holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - registers
+     - gates
+     - enable of each gate
+   * - ``tsf_config``
+     - each offset table (plane and axis), the other settings, ``reg_rdata``
+     - 2,544
+     - 14
+     - a taken write to that table; any taken write; any taken request
+   * - ``tsf_close_control``
+     - each slot's state, each close-queue entry, ``load_tag``
+     - 1,368
+     - 41
+     - any update of the slot, including a completion of a lower slot of its group and a rank not 0; a push to or a
+       close of the entry; a pop
+   * - ``tsf_event_builder`` (6)
+     - hit counts, four slots to a gate
+     - 960
+     - 48
+     - a free of one of its slots, or a hit written into one of them
+   * - ``tsf_seed_queue`` (2)
+     - each entry
+     - 832
+     - 32
+     - a write to the entry, or a pop without a write
+
+The handshake flags, ``err_status``, the mode logic, the synchronizers, ``deadline_reached``, ``group_total``,
+the queues' pointers and counts and the head bounds stay on the free clock, because they load in most cycles or
+must not wait for a gate (design review P9 and P10).
+
+Checks of the RTL, all passing on the RTL of commit 81f87a4 (unchanged since):
+
+- The sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``: lines 100%, branches 100%, mutants
+  27 of 30 and 19 of 20 with the extra testbench (26 of 30 and 18 of 20 with the locked bench alone, as at a
+  release, against bars of 26 and 14).
+- ``make register-trace``: in every run of the bench, 7,220 signals of the gated RTL hold release 1.1's values
+  after every time step (57,664,267 value changes compared). It fails on its bad input, a read data register that
+  keeps its value on a write.
+- ``make assertions``: 11 of 11 runs, with the new assertion that no seed queue takes a write in the cycle of a pop
+  or into a full queue (design review P12). It fails in 10 of 11 runs with tests/cases/assertions/seed_pop_on_write.patch.
+
+Surviving mutants in the new code: 1 and 23 narrow close control's rank enable, and 11 keeps a seed entry's write
+condition stuck inside its gated block. All three change nothing while ``scan_en`` is low, because the gate is
+closed in the cycles where they differ; the proof ran out of time rather than showing them equivalent. Mutants 30
+and 104, which change behaviour that the locked bench never reaches (a core reset while a builder slot holds hits,
+and a header for a slot already taken), are caught by the extra testbench ``tests/bench/tsf_slice_extra_tb.sv``
+(runs ``reset_held_slot`` and ``taken_slot``), which passes on the RTL.
+
+Layouts
+-------
+
+Each layout ran the whole flow from synthesis to GDS on 8 threads; insertion and skew are ``make clock-tree`` on the
+sign-off's extracted parasitics, func_fast at the slow corner, and power is the sign-off's ``power`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - insertion / skew (ns)
+     - setup / hold (ns, flow)
+     - power (mW)
+   * - a
+     - configuration, builder and seed gates; gate copies of five registers
+     - 2.918 / 0.621 (tree stage)
+     - +0.488 / -0.005 before the ECO stage
+     - 63.84
+   * - b
+     - all four steps; copies of three registers, as in 1.1
+     - 2.814 / 0.541
+     - +0.198 / +0.055
+     - 62.06
+   * - e
+     - every group on a new gate copy
+     - 2.767 / 0.479
+     - +0.403 / +0.053
+     - 62.69
+   * - f
+     - the latest registers' clock paths sized to an aim
+     - 2.665 / 0.542
+     - +0.570 / +0.053
+     - 62.75
+
+In layout b the registers left on a gate's own cell arrived up to 0.17 ns after those on its copies (2.814 against
+at most 2.640 ns), because the tree builder balanced the gate's own clock pin as a plain register. Giving every
+group a copy (layout e) brought the latest gated register to 2.672 ns, but the builder pads the ungated registers
+up to the copies' extra stage with small cells and overshot on some branches (2.767 ns). Layout f sizes up, after
+the tree, the smallest cell on the latest register's clock path until no register arrives after 2.62 ns on
+placement estimates: 43 cells, listed in ``clock_latest.rpt``. Tree-stage tries that did not help are in the
+commit message of a189c21.
+
+Power
+-----
+
+Layout f, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
+``scripts/power_breakdown.py``. Release 1.1's figures are run power-01's.
+
+===============================  ========  ========  ======
+class                            1.1 (mW)  1.2 (mW)  change
+===============================  ========  ========  ======
+register internal                39.05     16.71     -22.35
+clock network                    17.96     19.62     +1.66
+event buffers (6), port A        11.26     11.26     +0.00
+event buffers (6), port B        9.41      9.41      +0.00
+combinational                    3.82      3.94      +0.12
+register output switching        1.17      1.18      +0.02
+event buffers (6), other pins    0.20      0.20      +0.00
+output memories (2), port A      0.17      0.17      +0.00
+output memories (2), port B      0.13      0.13      +0.00
+leakage                          0.08      0.08      +0.00
+output memories (2), other pins  0.05      0.05      +0.00
+total                            83.29     62.75     -20.54
+===============================  ========  ========  ======
+
+=======================================  =========  =============  ========  ========  ======
+unit                                     registers  load fraction  1.1 (mW)  1.2 (mW)  change
+=======================================  =========  =============  ========  ========  ======
+u_buffer_* (6)                           120        0.1908         21.86     21.86     +0.00
+u_search                                 3712       0.0541         14.57     11.81     -2.77
+u_config                                 2567       0.0000         13.56     2.73      -10.84
+u_builder_* (6)                          1656       0.0769         8.63      5.38      -3.25
+u_close                                  1470       0.0047         7.43      2.67      -4.75
+clock trunk and mux (shared)             0          -              6.44      7.24      +0.80
+logic cells (their names carry no unit)  0          -              3.84      3.96      +0.12
+u_output                                 497        0.0340         2.74      2.86      +0.12
+u_clusterer_* (6)                        294        0.1764         1.60      1.58      -0.01
+u_readout                                229        0.1294         1.15      1.16      +0.01
+u_mapper_* (6)                           162        0.1486         0.80      0.81      +0.01
+u_formatter                              80         0.0820         0.34      0.35      +0.01
+u_apb                                    84         0.0000         0.24      0.25      +0.01
+u_clock_mux                              14         0.0000         0.07      0.07      -0.00
+u_core_reset                             2          0.0000         0.01      0.01      +0.00
+spare cells                              50         0.0000         0.00      0.00      +0.00
+=======================================  =========  =============  ========  ========  ======
+
+The gated registers' internal power fell by 22.4 mW. The clock network rose by 1.7 mW: 2,737 gate copies are
+clocked in every cycle (652 in 1.1), and the shared trunk and mux draw 0.8 mW more, because the tree pads the
+ungated registers up to the copies' extra stage. Per step, against the plan of run power-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - planned (mW)
+     - measured (mW)
+     - note
+   * - 1, configuration
+     - 10.5
+     - 10.84
+     - ``u_config``'s registers now draw 0.11 mW
+   * - 2, close control
+     - 4.8
+     - 4.75
+     -
+   * - 3, hit counts
+     - 3.5
+     - 3.25
+     - less than planned: a gate of four slots opens for a hit into any of them, and its 56 copies in each builder
+       are clocked in every cycle
+   * - 4, seed queues
+     - 2.9
+     - 2.77
+     - less than planned: a pop opens all 16 gates of its bank, in 8.4% of cycles (design review P11)
+   * - 5, tree leaves
+     - in the above
+     - none
+     - leaves of five broke insertion and skew (layout a, design review P8); every gate stays at three registers
+   * - tree padding
+     - not planned
+     - -0.80
+     - the shared trunk and mux, see above
+
+Not checked here: the sign-off's other checks and the own checks on this layout, which the release's sign-off run
+makes.
