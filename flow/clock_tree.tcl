@@ -327,6 +327,24 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW) \
     -apply_ndr none
 
+# Clock ports
+# The tree builder may leave a clock of a few registers with no tree at all, which leaves its port
+# unbuffered; such a port gets one buffer after its pin.
+foreach port {clk_bx3 clk_bx2 scan_clk pclk} {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|inv)_\d+$} [[[lindex $loads 0] getMaster] getName]]} {
+        continue
+    }
+    set_dont_touch [insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_port -net_name ${port}_port]
+}
+detailed_placement
+
 # Trunk and upper levels
 # Every net of the core tree that drives only tree cells gets double spacing and the two top
 # signal layers, so the trunk and the long runs lie on Metal5 along the die and on Metal4 across it.
