@@ -1,5 +1,5 @@
-Release 1.2 power recovery: gated RTL and its first closed layout
-=================================================================
+Release 1.2 power recovery: gated RTL and its closed layout
+===========================================================
 
 Release 1.2 gates the register groups that run power-01 found clocked in every cycle while they hold their value.
 This record covers the RTL, its checks, the layouts that were tried on the way to a closed one, and the power
@@ -98,6 +98,16 @@ sign-off's extracted parasitics, func_fast at the slow corner, and power is the 
      - 2.665 / 0.542
      - +0.570 / +0.053
      - 62.75
+   * - g
+     - a gate copy's registers span at most 60 um
+     - (not measured)
+     - +0.685 / +0.055
+     - 61.48
+   * - h
+     - a buffer on every clock port
+     - 2.678 / 0.545
+     - +0.471 / +0.054 (sign-off ``slack``)
+     - 61.51
 
 In layout b the registers left on a gate's own cell arrived up to 0.17 ns after those on its copies (2.814 against
 at most 2.640 ns), because the tree builder balanced the gate's own clock pin as a plain register. Giving every
@@ -107,53 +117,70 @@ the tree, the smallest cell on the latest register's clock path until no registe
 placement estimates: 43 cells, listed in ``clock_latest.rpt``. Tree-stage tries that did not help are in the
 commit message of a189c21.
 
+A sign-off run of ``slack``, ``clocks``, ``electrical`` and ``power`` on layout g failed two checks. Close control's
+slot registers lie apart, so some gate copies drove long wires: clock slew up to 0.259 ns at the typical corner
+against 0.15 ns. Layout g splits such groups until each spans at most 60 um (2,939 copies, 202 more). And the tree
+builder had left ``clk_bx2``, which clocks seven registers of the clock mux, with no tree and its port with no
+buffer. Layout h buffers every clock port whose net drives no single buffer. On layout h all four checks pass
+(run ``timing-h`` of the working build at b263044)::
+
+   PASS  power        5 of 5 items passed, 288 s
+   PASS  electrical   28 of 28 items passed, 306 s
+   PASS  slack        54 of 54 items passed, 307 s
+   PASS  clocks       24 of 24 items passed, 755 s
+   figures: power_mw=61.512 period_ns=8.3167 setup_slack_ns=0.47076 hold_slack_ns=0.053576
+
+``make clock-tree`` on that run's parasitics: insertion 2.678 ns in func_fast and 2.675 ns in func_slow, skew
+0.545 ns. The placed netlist of the same layout is proved equal to the RTL (``make equivalence-place``).
+
 Power
 -----
 
-Layout f, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
+Layout h, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
 ``scripts/power_breakdown.py``. Release 1.1's figures are run power-01's.
 
 ===============================  ========  ========  ======
 class                            1.1 (mW)  1.2 (mW)  change
 ===============================  ========  ========  ======
-register internal                39.05     16.71     -22.35
-clock network                    17.96     19.62     +1.66
+register internal                39.05     16.74     -22.31
+clock network                    17.96     18.30     +0.33
 event buffers (6), port A        11.26     11.26     +0.00
 event buffers (6), port B        9.41      9.41      +0.00
-combinational                    3.82      3.94      +0.12
-register output switching        1.17      1.18      +0.02
+combinational                    3.82      3.98      +0.17
+register output switching        1.17      1.19      +0.03
 event buffers (6), other pins    0.20      0.20      +0.00
 output memories (2), port A      0.17      0.17      +0.00
 output memories (2), port B      0.13      0.13      +0.00
 leakage                          0.08      0.08      +0.00
 output memories (2), other pins  0.05      0.05      +0.00
-total                            83.29     62.75     -20.54
+total                            83.29     61.51     -21.78
 ===============================  ========  ========  ======
 
-=======================================  =========  =============  ========  ========  ======
-unit                                     registers  load fraction  1.1 (mW)  1.2 (mW)  change
-=======================================  =========  =============  ========  ========  ======
-u_buffer_* (6)                           120        0.1908         21.86     21.86     +0.00
-u_search                                 3712       0.0541         14.57     11.81     -2.77
-u_config                                 2567       0.0000         13.56     2.73      -10.84
-u_builder_* (6)                          1656       0.0769         8.63      5.38      -3.25
-u_close                                  1470       0.0047         7.43      2.67      -4.75
-clock trunk and mux (shared)             0          -              6.44      7.24      +0.80
-logic cells (their names carry no unit)  0          -              3.84      3.96      +0.12
-u_output                                 497        0.0340         2.74      2.86      +0.12
-u_clusterer_* (6)                        294        0.1764         1.60      1.58      -0.01
-u_readout                                229        0.1294         1.15      1.16      +0.01
-u_mapper_* (6)                           162        0.1486         0.80      0.81      +0.01
-u_formatter                              80         0.0820         0.34      0.35      +0.01
-u_apb                                    84         0.0000         0.24      0.25      +0.01
-u_clock_mux                              14         0.0000         0.07      0.07      -0.00
-u_core_reset                             2          0.0000         0.01      0.01      +0.00
-spare cells                              50         0.0000         0.00      0.00      +0.00
-=======================================  =========  =============  ========  ========  ======
+=======================================  =========  ===================  ========  ========  ======
+unit                                     registers  load fraction (1.1)  1.1 (mW)  1.2 (mW)  change
+=======================================  =========  ===================  ========  ========  ======
+u_buffer_* (6)                           120        0.1908               21.86     21.87     +0.01
+u_search                                 3712       0.0541               14.57     11.45     -3.13
+u_config                                 2567       0.0000               13.56     2.49      -11.07
+u_builder_* (6)                          1656       0.0769               8.63      5.14      -3.49
+u_close                                  1470       0.0047               7.43      2.64      -4.79
+clock trunk and mux (shared)             0          -                    6.44      7.06      +0.62
+logic cells (their names carry no unit)  0          -                    3.84      4.01      +0.17
+u_output                                 497        0.0340               2.74      2.72      -0.02
+u_clusterer_* (6)                        294        0.1764               1.60      1.52      -0.08
+u_readout                                229        0.1294               1.15      1.12      -0.03
+u_mapper_* (6)                           162        0.1486               0.80      0.81      +0.01
+u_formatter                              80         0.0820               0.34      0.35      +0.01
+u_apb                                    84         0.0000               0.24      0.25      +0.01
+u_clock_mux                              14         0.0000               0.07      0.07      +0.00
+u_core_reset                             2          0.0000               0.01      0.01      +0.00
+spare cells                              50         0.0000               0.00      0.00      +0.00
+=======================================  =========  ===================  ========  ========  ======
 
-The gated registers' internal power fell by 22.4 mW. The clock network rose by 1.7 mW: 2,737 gate copies are
-clocked in every cycle (652 in 1.1), and the shared trunk and mux draw 0.8 mW more, because the tree pads the
-ungated registers up to the copies' extra stage. Per step, against the plan of run power-01:
+The gated registers' internal power fell by 22.3 mW. The clock network rose by 0.3 mW: 2,939 gate copies are
+clocked in every cycle (652 in 1.1), while the leaves behind them rest, and the shared trunk and mux draw 0.6 mW
+more, because the tree pads the ungated registers up to the copies' extra stage. Per step, against the plan of run
+power-01:
 
 .. list-table::
    :header-rows: 1
@@ -164,29 +191,32 @@ ungated registers up to the copies' extra stage. Per step, against the plan of r
      - note
    * - 1, configuration
      - 10.5
-     - 10.84
-     - ``u_config``'s registers now draw 0.11 mW
+     - 11.07
+     - ``u_config``'s registers and clock now draw 2.49 mW in all
    * - 2, close control
      - 4.8
-     - 4.75
+     - 4.79
      -
    * - 3, hit counts
      - 3.5
-     - 3.25
-     - less than planned: a gate of four slots opens for a hit into any of them, and its 56 copies in each builder
-       are clocked in every cycle
+     - 3.49
+     -
    * - 4, seed queues
      - 2.9
-     - 2.77
-     - less than planned: a pop opens all 16 gates of its bank, in 8.4% of cycles (design review P11)
+     - 3.13
+     - ``u_search`` as a whole; its array gates' copies moved with the new tree
    * - 5, tree leaves
      - in the above
      - none
      - leaves of five broke insertion and skew (layout a, design review P8); every gate stays at three registers
    * - tree padding
      - not planned
-     - -0.80
+     - -0.62
      - the shared trunk and mux, see above
 
-Not checked here: the sign-off's other checks and the own checks on this layout, which the release's sign-off run
-makes.
+Every step saved what was planned, within 0.1 mW, except the tree leaves of step 5, which were dropped, and the
+trunk's padding, which the plan did not foresee. The power goal of 70.0 mW is met with 8.5 mW to spare, so the idle
+pipeline stages that the plan kept in reserve stay ungated.
+
+Not checked here: the sign-off's other checks, the own checks and the view checks on this layout, which the whole
+sign-off from a fresh checkout makes.

@@ -29,3 +29,9 @@ release-03,ddbe0ee,release 1.1 sign-off (tsf_slice_eco),0.829,0.0,0.061,0,0,,rec
 signoff-09,efef57b,whole sign-off of tsf_slice_eco with DRC's extra rules,0.829,0.0,0.061,0,0,,SIGNOFF PASS 31 passed; DRC 6674 s; the working build's 1.1 layout
 signoff-10,7cb2506,releases 1.0.1 and 1.1 signed off from a fresh checkout,0.829,0.0,0.061,0,0,2333049,make signoff --record exits 0 in 14869 s: SIGNOFF PASS tsf_slice 28 passed and tsf_slice_eco 29 passed; DRC 6602 and 6337 s; own checks and view checks pass on both; results equal the working build
 power-01,ddbe0ee,power breakdown of the 1.1 layout,,,,,,,power_mw 83.29: registers 40.2 clock network 18.0 event buffers 20.9 combinational 3.8 mW; 7000 registers clocked every cycle while holding; plan of four gating steps est. 21.7 mW
+power-02a,8ad00d7,final GDS (working build),0.488,0.0,-0.005,0,0,,configuration builder and seed gates; gate copies of five registers; insertion 2.918 skew 0.621 at the tree stage; power 63.84 mW
+power-02b,5785784,final GDS (working build),0.198,0.0,0.055,0,0,,all four gating steps; copies of three; insertion 2.814 skew 0.541 extracted; power 62.06 mW
+power-02e,9817982,final GDS (working build),0.403,0.0,0.053,0,0,,every group on a new gate copy; insertion 2.767 skew 0.479; power 62.69 mW
+power-02f,a189c21,final GDS (working build),0.570,0.0,0.053,0,0,,latest clock paths sized to an aim; insertion 2.665 skew 0.542; power 62.75 mW; typical clock slew 0.259 ns
+power-02g,46a0159,sign-off subset,0.733,0.0,0.051,0,0,,gate copies span at most 60 um; slack and power pass; clocks and electrical fail on clk_bx2 without a tree; power 61.48 mW
+power-02h,b263044,sign-off subset,0.471,0.0,0.054,0,0,,clock ports buffered; slack clocks electrical power pass; insertion 2.678 / 2.675 skew 0.545; power 61.51 mW

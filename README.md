@@ -14,32 +14,29 @@ at the east end), drawn from `build/flow/final.def` of commit bf1773f.
 
 ## Status
 
-The current release is **1.1**; release 1.2, a power release on a new mask set, is in work on main (below).
+The current release is **1.1** (tag v1.1). Release 1.2, a power release on a new mask set with 1.1's function and
+footprint, is in work on main and not yet declared: it must draw at most 70.0 mW in the fast workload, against
+83.3 mW for 1.0 and 1.1, with every other target held.
 
 | release | tag and commit | what changed | sign-off run |
 |---|---|---|---|
-| 1.0 | v1.0, 48ed8a0 | first release | release-01 ([runs/release-01.rst](runs/release-01.rst)) |
+| 1.0 | v1.0, 48ed8a0 | first release | release-01 |
 | 1.0.1 | v1.0.1, c414420 | 1.0's layout; timing models' output tables timed on the routed layout | signoff-08, release-02 |
 | 1.1 | v1.1, ddbe0ee | metal-only ECO on 1.0.1 with 13 spare cells: a masked error cause no longer sets `ERR_STATUS`; `ID` reads 0x54534602 | release-03, signoff-09, signoff-10 |
 
 Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
-1.0.1 alone (2 h 11 min, run signoff-08), and `git checkout v1.1 && make signoff` builds and signs off 1.0.1 and then
-1.1 as a metal-only ECO on it (4 h 8 min, run signoff-10 at 7cb2506, which changed only records since v1.1). Each
-ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder; the records are in `runs/`.
+1.0.1 (2 h 11 min, run signoff-08), and `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only
+ECO on it (4 h 8 min, run signoff-10 at 7cb2506, which changed only records since v1.1). Both end in **SIGNOFF PASS**
+from a fresh checkout with an empty build folder. On main, 1.1 is folded into the sources (its patches applied to
+`rtl/`, `model/`, `tb/` and `tests/cases/`), and its metal-only ECO stage and planner stayed at tag v1.1, because the
+planner finds 1.1's nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
 
-On main, release 1.1 is folded into the sources: its patches are applied to `rtl/`, `model/`, `tb/` and
-`tests/cases/`, the vectors regenerate byte for byte from the model, and the metal-only ECO machinery (the patches,
-the `tsf_slice_eco` configuration, its make rules, its planner and its ECO script) has left main, because its
-planner finds 1.1's nets by their names and functions and serves no other change; it stays at tag v1.1. The
-post-route ECO stage (`make eco`) stays. The bench and vectors are locked at 1.1's. Main's layout and figures are
-1.1's until 1.2 is declared: power 83.3 mW in the fast workload against the 1.2 goal of at most 70.0 mW.
+Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)), the plan's review
+(design review P7 to P12), and the gated RTL with its first closed layout at 62.75 mW
+([runs/power-02.rst](runs/power-02.rst)). Its whole sign-off from a fresh checkout and its release run are open.
 
-Frozen outline (a locked goal on die area): die 2636.64 x 1659.42 um (4,375,293 um2 against at most 4,375,300), core
-2607.84 x 1629.18 um, 52.0% utilization with scan flops at the floorplan and 53.23% placed without the 1,550 spare cells
-(53.65% with them). The core size is fixed in `flow/settings.mk`.
-
-Figures are from signoff-08 (commit c414420, the layout of release 1.0, whose figures 1.1 keeps) where the sign-off
-or an own check measures them.
+Targets of release 1.1, from signoff-08 (the layout of 1.0, whose figures 1.1 keeps) where the sign-off or an own
+check measures them:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,54 +46,38 @@ or an own check measures them.
 | setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, signoff-08 |
 | clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, signoff-08 |
 | clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, signoff-08 |
-| memory clock lead on the flops' mean, slow corner | about 0.25 ns | 0.206 ns (each memory aimed 0.25 ns ahead of its own registers at the clock tree) | flow clock report, [runs/cts-03.rst](runs/cts-03.rst) |
 | shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, signoff-08 |
 | static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, signoff-08 |
-| power, fast workload | | 83.3 mW | sign-off `power`, signoff-08 |
-| DRC and LVS | clean | clean | sign-off `drc` with the extra rules (6,490 s), `lvs`, signoff-08 |
-| cells | about 32,000 by the specification; at most 64,000 planned (locked) | 57,414 synthesized, 67,047 placed (1,550 spares included), 70,130 routed without fill | sign-off `size`; placement and routing |
+| power, fast workload | at most 70.0 mW from 1.2 on | 83.3 mW | sign-off `power`, signoff-08 |
+| DRC and LVS | clean | clean | sign-off `drc` with the extra rules, `lvs`, signoff-08 |
+| cells | at most 64,000 synthesized (locked) | 57,414 synthesized, 70,130 routed without fill | sign-off `size`; routing |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, signoff-08 |
 | line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, signoff-08 |
 | scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, signoff-08 |
-| spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.54% | placement report, [runs/signoff-07.rst](runs/signoff-07.rst) |
+| spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.54% | placement report, signoff-07 |
 
-The specification estimated about 32,000 cells from the area of the logic. The first synthesis
-([runs/synth-01.rst](runs/synth-01.rst)) gave 57,324 cells at ARRAY_DEPTH 8, nearly twice that, because about 12,500
-of them are small AOI gates of the register read and table select multiplexers; the area was close to the estimate.
-The locked 64,000 is a ceiling on the synthesized count, not the planned size.
-
-Closed since the first sign-off:
-
-- The memories' clocks lead their registers as planned, on branches of their own, and the worst read slack rose from
-  +0.454 to +0.829 ns ([runs/cts-03.rst](runs/cts-03.rst)).
-- The routed netlist is proved equal to the placed one (`make equivalence-route-place`), which is proved equal to the
-  RTL, so the proofs chain; the direct comparison with the RTL never reached an answer (tools/README.rst).
-- A post-route ECO stage repairs late misses on the routed database ([runs/eco-01.rst](runs/eco-01.rst)), and the
-  layout carries spare cells for metal-only changes.
-- Hand-off views build from a fresh checkout with `make views`, including an SDC per mode and corner that reads on
-  its own and gives the working SDCs' port slacks exactly ([runs/views-01.rst](runs/views-01.rst)).
-- The timing models agree with flat timing: their output tables are timed on the routed layout at 6 clock slews and
-  11 loads from 0 to 0.1 pF, and `make check-models` passes, within 0.7 ps between the load points
-  ([runs/views-02.rst](runs/views-02.rst)).
+The die is 2636.64 x 1659.42 um, frozen as a locked goal on its area, and the core size is fixed in
+`flow/settings.mk`. Run records are in [runs/](runs/), the table of runs in `runs/runs.csv`.
 
 Open items and weaknesses:
 
+- Release 1.2: the whole sign-off from a fresh checkout, the release run, the views and the before-and-after record
+  of the signed-off layout.
+- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.665 ns in power-02's layout), after the latest
+  registers' clock paths are sized to an aim.
+- Release 1.2 mutants: 1 and 23 (close control's rank enable) and 11 (a seed entry's write condition inside its
+  gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time.
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
-- DRC's density rules are not run on the block (the `drc` check's note in signoff-10): the slice has no metal fill,
-  and its density is left to the chip's fill and DRC (integration notes, Pins and power).
+- DRC's density rules are not run on the block: the slice has no metal fill, and its density is left to the chip's
+  fill and DRC (integration notes, Pins and power).
 - Release 1.1 bench: an unmasked cause exactly at a clear's edge cannot be isolated at the ports, because later causes
   set the bit too; that rule is tested in the reference model's tests only (run eco-function-01).
-- Release 1.1 ECO plan: the address and read decode nets are found by their function over 8,192 simulated patterns;
-  the sign-off's `equiv` against the resynthesized 1.1 RTL is what proves the result.
-- Control mutant 103 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
-  because the comparator banks load the mapped coordinates only with `mapped_valid`.
+- Control mutant 103 (105 in 1.2's draw; the x1 mapper's data register loaded without `cluster_valid`) survives. No
+  output can show it, because the comparator banks load the mapped coordinates only with `mapped_valid`.
 - The IR figure rests on the assumed density of the chip's TopMetal2 grid (integration notes, Pins and power).
 - The timing models leave out the bounds of the reset crossings; the integration notes give the budgets that the
   chip's SDC must carry for `rst_n` and `presetn`.
-- The ECO stage's antenna rounds have not yet met a real violation, and its setup repair has only met a margin set high on purpose.
-
-The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
