@@ -13,13 +13,15 @@ asynchronous to both. ``scan_clk`` is used only with ``test_mode`` high.
 
 The port budgets are counted from the mean arrival of ``core_clk`` at the slice's registers, not from the clock pins.
 The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.4 to 2.5 ns at the
-slow corner and about 1.0 ns at the fast corner, clock mux included). The chip's clock tree should therefore deliver
+slow corner and about 1.0 ns at the fast corner in release 1.1, clock mux included; about 0.15 ns more in 1.2, whose
+gated registers sit behind one more stage). The chip's clock tree should therefore deliver
 ``clk_bx3`` and ``clk_bx2`` to the slice's pins early by that insertion, so that the slice's registers are clocked
 together with the hit senders and the segment merger.
 
 A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
-opposite directions at the two sides of the slice. The figures below are read from the func_fast models at a load of
-0.020 pF and a clock slew of 0, before the chip's derates (func_slow differs by under 15 ps).
+opposite directions at the two sides of the slice. The figures below are read from release 1.1's func_fast models at a
+load of 0.020 pF and a clock slew of 0, before the chip's derates (func_slow differs by under 15 ps). Release 1.2's
+models move them by about the change of insertion; its views are the reference.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +125,17 @@ strap of its own. The chip's grid over the slice must be at least that dense.
 The slice carries filler cells but no metal fill. Its sign-off runs the kit's main and extra DRC rules on the block's
 GDS and leaves the density rules out (the ``drc`` check's note in run signoff-10), so metal and active
 density over the slice are for the chip's fill and the chip's DRC to judge.
+
+Power
+-----
+
+Release 1.2 draws 61.5 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
+slow corner, 120.24 MHz, run power-02), so eight slices draw about 492 mW instead of 666 mW. The saving comes from
+clock gates on the configuration tables and settings, close control's slots, the builders' hit counts and the seed
+queues, which hold their values in nearly every cycle. The event buffers' 20.9 mW are their real accesses and stay.
+Function, registers and ports are release 1.1's, cycle for cycle. The clock tree now carries 2,939 gate copies, and
+its insertion delay to the registers rose to about 2.6 to 2.7 ns at the slow corner (2.5 in 1.1), which the 1.2
+timing models carry.
 
 Spare cells and ECOs
 --------------------
