@@ -122,7 +122,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 floorplan: $(FLOORPLAN_DB)
 
 $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_LIBRARY_SCRIPTS) $(SDC_FILES),$(LAYOUT),$(LAYOUT_ENV) $(call settings_words,$(FLOORPLAN_SETTINGS)))
+	$(call content_stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/tsf_slice_1p1.footprint $(LAYOUT_LIBRARY_SCRIPTS) $(SDC_FILES),$(LAYOUT),$(LAYOUT_ENV) $(call settings_words,$(FLOORPLAN_SETTINGS)))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha256
 	$(call run_layout,flow/floorplan.tcl,2_floorplan)
