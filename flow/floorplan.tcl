@@ -111,7 +111,6 @@ foreach plane {1 2 3} {
         set row_x [on_site [expr {$row_x + $channel}]]
     }
 }
-set row_end $row_x
 
 set band_bottom [expr {$core_bottom + $buffer_height}]
 set band_top [expr {$core_top - $buffer_height}]
@@ -134,39 +133,29 @@ foreach left $channels {
 }
 
 # Pins
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] { get_full_name $port }
-}
-
-proc bits {name high low} {
-    set names {}
-    for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend names "$name\[$bit\]"
+# The block keeps release 1.1's footprint, so every signal pin goes where the frozen footprint has it
+# (written from 1.1's LEF by scripts/check_footprint.py --write); the supply pins come with the grid.
+set footprint [open flow/tsf_slice_1p1.footprint]
+set pin ""
+set placed 0
+while {[gets $footprint line] >= 0} {
+    if {[regexp {^PIN (\S+)$} $line -> pin]} {
+        set layer ""
+    } elseif {[regexp {^USE (POWER|GROUND) ;$} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^LAYER (\S+) ;$} $line -> layer]} {
+    } elseif {$pin ne "" && [regexp {^RECT (\S+) (\S+) (\S+) (\S+) ;$} $line -> x1 y1 x2 y2]} {
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+        set pin ""
     }
-    return $names
 }
-
-set lane_top [expr {$band_top - $halo}]
-set lane_bottom [expr {$band_bottom + $halo}]
-set band_share [expr {($lane_top - $lane_bottom) / 7.0}]
-set slot 0
-foreach group {hit_y1_* hit_y2_* hit_y3_* {clk_bx3 clk_bx2 rst_n} hit_x1_* hit_x2_* hit_x3_*} {
-    set high [expr {$lane_top - $slot * $band_share}]
-    set low [expr {$high - $band_share}]
-    set_io_pin_constraint -pin_names [port_names $group] -region left:$low-$high
-    incr slot
+close $footprint
+set ports [llength [get_ports -filter "direction != inout" *]]
+if {$placed != $ports} {
+    error "the footprint places $placed pins, the design has $ports signal ports"
 }
-
-set output_top [expr {$band_middle + $halo + $output_height + $halo}]
-set output_bottom [expr {$band_middle - $halo - $output_height - $halo}]
-set_io_pin_constraint -pin_names [concat [bits seg_data 63 32] seg_valid] -region right:$output_top-$lane_top
-set_io_pin_constraint -pin_names [concat [bits seg_data 31 0] [port_names err_flags*]] -region right:$lane_bottom-$output_bottom
-
-set free_left [expr {$row_end + $halo}]
-set_io_pin_constraint -pin_names [port_names {pclk presetn apb_*}] -region top:$free_left-$core_right
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:$free_left-$core_right
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # Figures
 set report [open $::env(REPORTS_DIR)/floorplan.rpt w]
