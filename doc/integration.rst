@@ -129,11 +129,11 @@ density over the slice are for the chip's fill and the chip's DRC to judge.
 Power
 -----
 
-Release 1.2 draws 61.5 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
-slow corner, 120.24 MHz, run power-02), so eight slices draw about 492 mW instead of 666 mW. The saving comes from
+Release 1.2 draws 61.1 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
+slow corner, 120.24 MHz, run power-02), so eight slices draw about 489 mW instead of 666 mW. The saving comes from
 clock gates on the configuration tables and settings, close control's slots, the builders' hit counts and the seed
 queues, which hold their values in nearly every cycle. The event buffers' 20.9 mW are their real accesses and stay.
-Function, registers and ports are release 1.1's, cycle for cycle. The clock tree now carries 2,939 gate copies, and
+Function, registers and ports are release 1.1's, cycle for cycle. The clock tree now carries 2,924 gate copies, and
 its insertion delay to the registers rose to about 2.6 to 2.7 ns at the slow corner (2.5 in 1.1), which the 1.2
 timing models carry.
 

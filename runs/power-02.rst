@@ -108,6 +108,11 @@ sign-off's extracted parasitics, func_fast at the slow corner, and power is the 
      - 2.678 / 0.545
      - +0.471 / +0.054 (sign-off ``slack``)
      - 61.51
+   * - i
+     - every signal pin where release 1.1 has it
+     - 2.652 / 0.532
+     - +0.260 / +0.059 (sign-off ``slack``)
+     - 61.08
 
 In layout b the registers left on a gate's own cell arrived up to 0.17 ns after those on its copies (2.814 against
 at most 2.640 ns), because the tree builder balanced the gate's own clock pin as a plain register. Giving every
@@ -131,44 +136,62 @@ buffer. Layout h buffers every clock port whose net drives no single buffer. On 
    figures: power_mw=61.512 period_ns=8.3167 setup_slack_ns=0.47076 hold_slack_ns=0.053576
 
 ``make clock-tree`` on that run's parasitics: insertion 2.678 ns in func_fast and 2.675 ns in func_slow, skew
-0.545 ns. The placed netlist of the same layout is proved equal to the RTL (``make equivalence-place``).
+0.545 ns.
+
+The new own check ``make footprint`` then failed on layout h: the pin placer had moved 262 of the 394 pins along
+their edges, because it places them by the netlist's connections (``apb_rdata[0]`` from x 2207.04 to 2171.52 um).
+A whole sign-off from a fresh checkout of b263044 had been started and was stopped, with every check but DRC
+passed, because its layout broke the footprint. Layout i places every signal pin from the frozen footprint of
+release 1.1 (``flow/tsf_slice_1p1.footprint``, written from 1.1's LEF and DEF). On layout i, at commit ddbd276's
+flow (the working build):
+
+- Sign-off ``slack``, ``clocks``, ``electrical``, ``power`` and ``ir`` pass (run ``timing-i``): setup +0.260 ns,
+  hold +0.059 ns, 61.08 mW, IR drop 0.056%.
+- Every own check passes: assertions, register-trace, mode-switch (shortest ``core_clk`` phase 4.158 ns over 20
+  switches, 180 of 180 events at 72 cycles), reset-x, scan-shift (16 chains, 10,866 registers, through the new
+  gates), clock-tree (2.652 / 2.641 ns, skew 0.532 ns), utilization (53.38%) and unpadded-path (48 cycles).
+- ``make footprint``: SIZE, 394 PIN sections in order and 8 memory places equal release 1.1's. A pin's antenna
+  figures are left out of the comparison; they describe the wires behind the pin, which are new.
+- The placed netlist is proved equal to the RTL (``make equivalence-place``, on layout h's placement, which layout
+  i's pins do not change in function).
+- Spare cells: 1,550 cells, 17,690 um2, 1.36% of the routed cell area (1.53% of the placed logic).
 
 Power
 -----
 
-Layout h, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
+Layout i, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
 ``scripts/power_breakdown.py``. Release 1.1's figures are run power-01's.
 
 ===============================  ========  ========  ======
 class                            1.1 (mW)  1.2 (mW)  change
 ===============================  ========  ========  ======
-register internal                39.05     16.74     -22.31
-clock network                    17.96     18.30     +0.33
+register internal                39.05     16.73     -22.32
+clock network                    17.96     17.87     -0.09
 event buffers (6), port A        11.26     11.26     +0.00
 event buffers (6), port B        9.41      9.41      +0.00
-combinational                    3.82      3.98      +0.17
-register output switching        1.17      1.19      +0.03
+combinational                    3.82      3.98      +0.16
+register output switching        1.17      1.20      +0.04
 event buffers (6), other pins    0.20      0.20      +0.00
 output memories (2), port A      0.17      0.17      +0.00
 output memories (2), port B      0.13      0.13      +0.00
 leakage                          0.08      0.08      +0.00
 output memories (2), other pins  0.05      0.05      +0.00
-total                            83.29     61.51     -21.78
+total                            83.29     61.08     -22.21
 ===============================  ========  ========  ======
 
 =======================================  =========  ===================  ========  ========  ======
 unit                                     registers  load fraction (1.1)  1.1 (mW)  1.2 (mW)  change
 =======================================  =========  ===================  ========  ========  ======
-u_buffer_* (6)                           120        0.1908               21.86     21.87     +0.01
-u_search                                 3712       0.0541               14.57     11.45     -3.13
-u_config                                 2567       0.0000               13.56     2.49      -11.07
-u_builder_* (6)                          1656       0.0769               8.63      5.14      -3.49
-u_close                                  1470       0.0047               7.43      2.64      -4.79
-clock trunk and mux (shared)             0          -                    6.44      7.06      +0.62
-logic cells (their names carry no unit)  0          -                    3.84      4.01      +0.17
-u_output                                 497        0.0340               2.74      2.72      -0.02
-u_clusterer_* (6)                        294        0.1764               1.60      1.52      -0.08
-u_readout                                229        0.1294               1.15      1.12      -0.03
+u_buffer_* (6)                           120        0.1908               21.86     21.87     +0.02
+u_search                                 3712       0.0541               14.57     11.50     -3.07
+u_config                                 2567       0.0000               13.56     2.70      -10.87
+u_builder_* (6)                          1656       0.0769               8.63      5.32      -3.31
+u_close                                  1470       0.0047               7.43      2.76      -4.67
+clock trunk and mux (shared)             0          -                    6.44      6.05      -0.39
+logic cells (their names carry no unit)  0          -                    3.84      4.00      +0.16
+u_output                                 497        0.0340               2.74      2.75      +0.01
+u_clusterer_* (6)                        294        0.1764               1.60      1.49      -0.11
+u_readout                                229        0.1294               1.15      1.14      -0.01
 u_mapper_* (6)                           162        0.1486               0.80      0.81      +0.01
 u_formatter                              80         0.0820               0.34      0.35      +0.01
 u_apb                                    84         0.0000               0.24      0.25      +0.01
@@ -177,10 +200,8 @@ u_core_reset                             2          0.0000               0.01   
 spare cells                              50         0.0000               0.00      0.00      +0.00
 =======================================  =========  ===================  ========  ========  ======
 
-The gated registers' internal power fell by 22.3 mW. The clock network rose by 0.3 mW: 2,939 gate copies are
-clocked in every cycle (652 in 1.1), while the leaves behind them rest, and the shared trunk and mux draw 0.6 mW
-more, because the tree pads the ungated registers up to the copies' extra stage. Per step, against the plan of run
-power-01:
+The gated registers' internal power fell by 22.3 mW. The clock network stayed level: 2,924 gate copies are now
+clocked in every cycle (652 in 1.1), while the leaves behind them rest. Per step, against the plan of run power-01:
 
 .. list-table::
    :header-rows: 1
@@ -191,32 +212,34 @@ power-01:
      - note
    * - 1, configuration
      - 10.5
-     - 11.07
-     - ``u_config``'s registers and clock now draw 2.49 mW in all
+     - 10.87
+     - ``u_config`` now draws 2.70 mW in all, most of it in its gate copies
    * - 2, close control
      - 4.8
-     - 4.79
-     -
+     - 4.67
+     - less than planned: each slot's gate also opens for a completion below it and while its rank is not 0
+       (design review P10), and its 41 gates have 673 copies clocked in every cycle
    * - 3, hit counts
      - 3.5
-     - 3.49
-     -
+     - 3.31
+     - less than planned: a gate of four slots opens for a hit into any of them, and each builder's 8 gates have
+       about 63 copies clocked in every cycle
    * - 4, seed queues
      - 2.9
-     - 3.13
-     - ``u_search`` as a whole; its array gates' copies moved with the new tree
+     - 3.07
+     - ``u_search`` as a whole, whose array gates' copies moved with the new tree
    * - 5, tree leaves
      - in the above
      - none
      - leaves of five broke insertion and skew (layout a, design review P8); every gate stays at three registers
-   * - tree padding
+   * - shared trunk and mux
      - not planned
-     - -0.62
-     - the shared trunk and mux, see above
+     - 0.39
+     - the tree came out smaller at the root
 
-Every step saved what was planned, within 0.1 mW, except the tree leaves of step 5, which were dropped, and the
-trunk's padding, which the plan did not foresee. The power goal of 70.0 mW is met with 8.5 mW to spare, so the idle
-pipeline stages that the plan kept in reserve stay ungated.
+The figures of the trunk and of ``u_search`` moved by up to 1 mW between layouts f, h and i with the tree's own
+choices. The power goal of 70.0 mW is met with 8.9 mW to spare, so the idle pipeline stages that the plan kept in
+reserve stay ungated.
 
-Not checked here: the sign-off's other checks, the own checks and the view checks on this layout, which the whole
-sign-off from a fresh checkout makes.
+Not run on layout i: the sign-off's other checks (among them DRC, LVS, gatesim, equiv and the goals), the routed
+equivalence and the whole sign-off from a fresh checkout, which are the release's next step.

@@ -31,9 +31,10 @@ from a fresh checkout with an empty build folder. On main, 1.1 is folded into th
 `rtl/`, `model/`, `tb/` and `tests/cases/`), and its metal-only ECO stage and planner stayed at tag v1.1, because the
 planner finds 1.1's nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
 
-Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)), the plan's review
-(design review P7 to P12), and the gated RTL with a closed layout at 61.51 mW
-([runs/power-02.rst](runs/power-02.rst)). Its whole sign-off from a fresh checkout and its release run are open.
+Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)), the plan's review (design review
+P7 to P12), and the gated RTL with a layout at 61.08 mW that passes the sign-off's slack, clocks, electrical, power
+and IR checks, every own check and the footprint check on the working build ([runs/power-02.rst](runs/power-02.rst)).
+Its whole sign-off from a fresh checkout and its release run are open.
 
 Targets of release 1.1, from signoff-08 (the layout of 1.0, whose figures 1.1 keeps) where the sign-off or an own
 check measures them:
@@ -63,7 +64,7 @@ Open items and weaknesses:
 
 - Release 1.2: the whole sign-off from a fresh checkout, the release run, the views and the before-and-after record
   of the signed-off layout.
-- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.678 ns in power-02's layout h), after the latest
+- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.652 ns in power-02's layout i), after the latest
   registers' clock paths are sized to an aim.
 - Release 1.2 mutants: 1 and 23 (close control's rank enable) and 11 (a seed entry's write condition inside its
   gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time.
