@@ -2,8 +2,9 @@
 // taken at one core edge, which writes or reads the register and raises the acknowledge; read data and
 // error stay in their registers until the request has gone low. The mode request follows MODE only while
 // no switch is in progress, so the clock mux always finishes one switch before it sees the next. The offset
-// tables have a clock gate for each plane and axis, opened by a write to that table, while the other settings
-// share one opened by any write and the read data has one opened by each taken request, all of them open in reset.
+// tables have a clock gate for each plane and axis, the other settings share one and the read data has one.
+// Every gate opens on a taken request and in reset: its enable must come from core registers alone, because
+// the address and direction are held APB signals that a gate's latch would sample while they change.
 module tsf_config
   import tsf_pkg::*;
 (
@@ -185,7 +186,7 @@ module tsf_config
   end
 
   // plain settings
-  assign settings_gate_enable = take_write | reset;
+  assign settings_gate_enable = take | reset;
 
   tsf_clock_gate u_settings_gate (
     .clk         (clk),
@@ -264,7 +265,7 @@ module tsf_config
       logic [15:0][11:0] entries;
 
       assign table_write = take_write && offset_hit && offset_plane == 3'(plane) && offset_is_y == 1'(axis);
-      assign gate_enable = table_write | reset;
+      assign gate_enable = take | reset;
 
       tsf_clock_gate u_gate (
         .clk         (clk),
