@@ -434,9 +434,13 @@ proc clock_path_cells {pin} {
 set size_report [open $::env(REPORTS_DIR)/clock_latest.rpt w]
 set aim $::env(CTS_INSERTION_AIM)
 set late_pins {}
+set latest_start 0.0
 dict for {pin late} [clock_arrivals func_fast_slow core_clk] {
-    if {![string match *_CLK $pin] && $late > $aim - 0.05} {
-        dict set late_pins $pin $late
+    if {![string match *_CLK $pin]} {
+        set latest_start [expr {max($latest_start, $late)}]
+        if {$late > $aim - 0.05} {
+            dict set late_pins $pin $late
+        }
     }
 }
 set sized {}
@@ -472,8 +476,12 @@ foreach cell $sized {
 }
 detailed_placement
 estimate_parasitics -placement
+set latest_end $latest_start
+if {[dict size $late_pins]} {
+    set latest_end [lindex [lsort -real -decreasing -stride 2 -index 1 $late_pins] 1]
+}
 puts $size_report [format "\n%d cells sized; latest register %.3f ns against the aim of %.3f ns, func_fast at the slow corner." \
-    [llength $sized] [lindex [lsort -real -decreasing -stride 2 -index 1 $late_pins] 1] $aim]
+    [llength $sized] $latest_end $aim]
 close $size_report
 
 # Memory clocks delayed to their lead
