@@ -157,8 +157,7 @@ foreach port [$block getBTerms] {
 # leaf puts its registers later than the tree's balance allows for. A group of registers that lie
 # apart is split further, because the weak cell's edge slows down on long wires. Every group gets a copy, the
 # first one too: the tree builder balances the gate's own cell as a plain register, so registers
-# left on it came out late. The gate's own cell then goes, as the equivalence check wants every
-# gate in the routed netlist to be a copy of one in the placed netlist.
+# left on it came out late. The gate's own cell stays, clocked, with no load.
 set gate_master [$db findMaster sg13g2_lgcp_1]
 set gate_report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 foreach gate [$block getInsts] {
@@ -194,10 +193,7 @@ foreach gate [$block getInsts] {
         $copy setPlacementStatus PLACED
         incr index
     }
-    set gate_name [plain_name $gate]
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $gated
-    puts $gate_report [format "%-40s %4d registers %3d gates" $gate_name [llength $registers] [llength $leaves]]
+    puts $gate_report [format "%-40s %4d registers %3d gates" [plain_name $gate] [llength $registers] [llength $leaves]]
 }
 close $gate_report
 detailed_placement
