@@ -228,6 +228,18 @@ release 1.1's stitched layout.
      - Fixed: ``tsf_seed_queue_assertion`` is bound into every seed queue and fails on a write in the cycle of a pop
        or into a full queue.
      - new assertion in ``tests/netlist/tsf_assertions.sv``
+   * - P13
+     - Found after the review, by the routed-against-placed equivalence check (``control_rule: on``), which ended
+       INCONCLUSIVE with "control-hazard u_config/g_axis[0].g_plane[0].u_gate/u_cell:q is a clone of a first stage".
+       The offset tables' and settings' gate enables of e67fffa decode ``reg_address`` and ``reg_write``, held APB
+       signals from the ``pclk`` side. They are stable only while a request is taken, and the gate's latch samples
+       its enable at every edge, so an address change near an edge could leave the latch undecided and cut a runt
+       pulse into the gated clock. The path had been listed as unchecked when the unit was gated; no simulation shows it, because
+       the simulator has no metastability.
+     - must fix before release
+     - Fixed (709b605): every gate of the configuration unit opens on ``take``, a core register, or in reset. The
+       registers' own load conditions still select what loads.
+     - ``make equivalence-route-place`` with ``control_rule: on``; register-trace
 
 Each comparison was also run once against a broken copy to see that it fails: a ``reg_rdata`` gate opened only by
 reads (74,255 of 200,000 cycles differ), a hit count gate without the free term, seed gates opened by every pop, and

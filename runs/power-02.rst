@@ -155,91 +155,19 @@ flow (the working build):
 - The placed netlist is proved equal to the RTL (``make equivalence-place``, on layout h's placement, which layout
   i's pins do not change in function).
 - Spare cells: 1,550 cells, 17,690 um2, 1.36% of the routed cell area (1.53% of the placed logic).
+- All of the sign-off but DRC (run ``nodrc-i``, 27 checks) passes, the ``power_mw`` goal included; mutants are 27
+  of 30 and 19 of 20 with the extra testbench, and 86.7% and 90% by the locked bench alone.
+- The hand-off SDC check and the timing model check pass on layout i's views.
 
-Power
------
+The routed netlist's equivalence with the placed one then stopped INCONCLUSIVE on a control hazard: the offset
+tables' gate enables decoded the held APB address and direction, which a gate's latch would sample while they
+change (design review P13). Every gate of the configuration unit now opens on a taken request (709b605), which
+changes nothing in the workload; on that RTL the function checks pass again (mutants as above) and register-trace
+passes.
 
-Layout i, sign-off ``power`` at the slow corner over the window of 34,335.5 to 94,215.7 ns, broken down by
-``scripts/power_breakdown.py``. Release 1.1's figures are run power-01's.
+Layout j and k also removed each gate's own cell once its copies existed (bc975b9), which let the tree meet the
+insertion aim with no cell sized (2.564 ns on placement estimates in layout k; setup +0.651 ns, hold +0.051 ns in
+the flow's own timing). But the routed equivalence then found no partner for the 2,918 gate copies (INCONCLUSIVE,
+unmatched registers), because it pairs each copy with the gate that it came from. So the cell stays, idle, as in
+layout i (f98b7e2), and layout l is layout i with P13's fix.
 
-===============================  ========  ========  ======
-class                            1.1 (mW)  1.2 (mW)  change
-===============================  ========  ========  ======
-register internal                39.05     16.73     -22.32
-clock network                    17.96     17.87     -0.09
-event buffers (6), port A        11.26     11.26     +0.00
-event buffers (6), port B        9.41      9.41      +0.00
-combinational                    3.82      3.98      +0.16
-register output switching        1.17      1.20      +0.04
-event buffers (6), other pins    0.20      0.20      +0.00
-output memories (2), port A      0.17      0.17      +0.00
-output memories (2), port B      0.13      0.13      +0.00
-leakage                          0.08      0.08      +0.00
-output memories (2), other pins  0.05      0.05      +0.00
-total                            83.29     61.08     -22.21
-===============================  ========  ========  ======
-
-=======================================  =========  ===================  ========  ========  ======
-unit                                     registers  load fraction (1.1)  1.1 (mW)  1.2 (mW)  change
-=======================================  =========  ===================  ========  ========  ======
-u_buffer_* (6)                           120        0.1908               21.86     21.87     +0.02
-u_search                                 3712       0.0541               14.57     11.50     -3.07
-u_config                                 2567       0.0000               13.56     2.70      -10.87
-u_builder_* (6)                          1656       0.0769               8.63      5.32      -3.31
-u_close                                  1470       0.0047               7.43      2.76      -4.67
-clock trunk and mux (shared)             0          -                    6.44      6.05      -0.39
-logic cells (their names carry no unit)  0          -                    3.84      4.00      +0.16
-u_output                                 497        0.0340               2.74      2.75      +0.01
-u_clusterer_* (6)                        294        0.1764               1.60      1.49      -0.11
-u_readout                                229        0.1294               1.15      1.14      -0.01
-u_mapper_* (6)                           162        0.1486               0.80      0.81      +0.01
-u_formatter                              80         0.0820               0.34      0.35      +0.01
-u_apb                                    84         0.0000               0.24      0.25      +0.01
-u_clock_mux                              14         0.0000               0.07      0.07      +0.00
-u_core_reset                             2          0.0000               0.01      0.01      +0.00
-spare cells                              50         0.0000               0.00      0.00      +0.00
-=======================================  =========  ===================  ========  ========  ======
-
-The gated registers' internal power fell by 22.3 mW. The clock network stayed level: 2,924 gate copies are now
-clocked in every cycle (652 in 1.1), while the leaves behind them rest. Per step, against the plan of run power-01:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - planned (mW)
-     - measured (mW)
-     - note
-   * - 1, configuration
-     - 10.5
-     - 10.87
-     - ``u_config`` now draws 2.70 mW in all, most of it in its gate copies
-   * - 2, close control
-     - 4.8
-     - 4.67
-     - less than planned: each slot's gate also opens for a completion below it and while its rank is not 0
-       (design review P10), and its 41 gates have 673 copies clocked in every cycle
-   * - 3, hit counts
-     - 3.5
-     - 3.31
-     - less than planned: a gate of four slots opens for a hit into any of them, and each builder's 8 gates have
-       about 63 copies clocked in every cycle
-   * - 4, seed queues
-     - 2.9
-     - 3.07
-     - ``u_search`` as a whole, whose array gates' copies moved with the new tree
-   * - 5, tree leaves
-     - in the above
-     - none
-     - leaves of five broke insertion and skew (layout a, design review P8); every gate stays at three registers
-   * - shared trunk and mux
-     - not planned
-     - 0.39
-     - the tree came out smaller at the root
-
-The figures of the trunk and of ``u_search`` moved by up to 1 mW between layouts f, h and i with the tree's own
-choices. The power goal of 70.0 mW is met with 8.9 mW to spare, so the idle pipeline stages that the plan kept in
-reserve stay ungated.
-
-Not run on layout i: the sign-off's other checks (among them DRC, LVS, gatesim, equiv and the goals), the routed
-equivalence and the whole sign-off from a fresh checkout, which are the release's next step.

@@ -36,3 +36,5 @@ power-02f,a189c21,final GDS (working build),0.570,0.0,0.053,0,0,,latest clock pa
 power-02g,46a0159,sign-off subset,0.733,0.0,0.051,0,0,,gate copies span at most 60 um; slack and power pass; clocks and electrical fail on clk_bx2 without a tree; power 61.48 mW
 power-02h,b263044,sign-off subset,0.471,0.0,0.054,0,0,,clock ports buffered; slack clocks electrical power pass; insertion 2.678 / 2.675 skew 0.545; power 61.51 mW
 power-02i,ddbd276,sign-off subset and own checks,0.260,0.0,0.059,0,0,2399046,pins from the 1.1 footprint; slack clocks electrical power ir pass; own checks pass; footprint passes; insertion 2.652 / 2.641 skew 0.532; IR 0.056%; power 61.08 mW
+power-02j,bc975b9,final GDS (working build),0.791,0.0,0.054,0,0,,gate's own cell removed; tree meets the aim with no cell sized; routed equivalence INCONCLUSIVE on the configuration gates' control hazard (P13)
+power-02k,94a9a00,final GDS (working build),0.651,0.0,0.051,0,0,,P13 fix: configuration gates open on take; routed equivalence INCONCLUSIVE: 2918 gate copies without partner once the gate's own cell is gone

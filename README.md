@@ -32,9 +32,10 @@ from a fresh checkout with an empty build folder. On main, 1.1 is folded into th
 planner finds 1.1's nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
 
 Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)), the plan's review (design review
-P7 to P12), and the gated RTL with a layout at 61.08 mW that passes the sign-off's slack, clocks, electrical, power
-and IR checks, every own check and the footprint check on the working build ([runs/power-02.rst](runs/power-02.rst)).
-Its whole sign-off from a fresh checkout and its release run are open.
+P7 to P12), and the gated RTL with its layouts ([runs/power-02.rst](runs/power-02.rst)). Layout i draws 61.08 mW and
+passes all of the sign-off but DRC, every own check, the footprint check and both view checks on the working build.
+The routed equivalence then found a control hazard at the configuration unit's gates (design review P13), which is
+fixed in the RTL. The fixed layout's whole sign-off from a fresh checkout and the release run are open.
 
 Targets of release 1.1, from signoff-08 (the layout of 1.0, whose figures 1.1 keeps) where the sign-off or an own
 check measures them:
@@ -62,10 +63,10 @@ The die is 2636.64 x 1659.42 um, frozen as a locked goal on its area, and the co
 
 Open items and weaknesses:
 
-- Release 1.2: the whole sign-off from a fresh checkout, the release run, the views and the before-and-after record
-  of the signed-off layout.
-- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.652 ns in power-02's layout i), after the latest
-  registers' clock paths are sized to an aim.
+- Release 1.2: the whole sign-off from a fresh checkout of the layout with design review P13's fix, the release run,
+  the views and the before-and-after record of the signed-off layout.
+- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.652 ns in power-02's layout i); the latest
+  registers' clock paths are sized to an aim where needed.
 - Release 1.2 mutants: 1 and 23 (close control's rank enable) and 11 (a seed entry's write condition inside its
   gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time.
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
