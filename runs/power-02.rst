@@ -169,5 +169,9 @@ Layout j and k also removed each gate's own cell once its copies existed (bc975b
 insertion aim with no cell sized (2.564 ns on placement estimates in layout k; setup +0.651 ns, hold +0.051 ns in
 the flow's own timing). But the routed equivalence then found no partner for the 2,918 gate copies (INCONCLUSIVE,
 unmatched registers), because it pairs each copy with the gate that it came from. So the cell stays, idle, as in
-layout i (f98b7e2), and layout l is layout i with P13's fix.
+layout i (f98b7e2), and layout l is layout i with P13's fix. On layout l (working build, flow of f98b7e2) the
+routed netlist is proved equal to the placed one (``make equivalence-route-place``), and a clean checkout of
+94a9a00, which holds the same RTL, passed CI, the placed netlist's equivalence with the RTL included. The flow's own
+timing gives setup +0.621 ns and hold +0.053 ns; two clock cells were sized to the aim (2.619 ns on placement
+estimates). The rest of the sign-off on layout l, and the whole sign-off from a fresh checkout, are the next step.
 
