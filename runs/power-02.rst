@@ -173,5 +173,14 @@ layout i (f98b7e2), and layout l is layout i with P13's fix. On layout l (workin
 routed netlist is proved equal to the placed one (``make equivalence-route-place``), and a clean checkout of
 94a9a00, which holds the same RTL, passed CI, the placed netlist's equivalence with the RTL included. The flow's own
 timing gives setup +0.621 ns and hold +0.053 ns; two clock cells were sized to the aim (2.619 ns on placement
-estimates). The rest of the sign-off on layout l, and the whole sign-off from a fresh checkout, are the next step.
+estimates). The sign-off's slack, clocks, electrical and power checks pass on it (run ``timing-l``)::
+
+   PASS  electrical   28 of 28 items passed, 242 s
+   PASS  slack        54 of 54 items passed, 243 s
+   PASS  power        5 of 5 items passed, 300 s
+   PASS  clocks       24 of 24 items passed, 461 s
+   figures: power_mw=61.479 period_ns=8.3167 setup_slack_ns=0.64763 hold_slack_ns=0.063783
+
+``make clock-tree`` on its parasitics gives 2.661 / 2.645 ns of insertion and 0.545 ns of skew. The rest of the
+sign-off on layout l, its own checks, and the whole sign-off from a fresh checkout are the next step.
 

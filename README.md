@@ -35,8 +35,9 @@ Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)
 P7 to P12), and the gated RTL with its layouts ([runs/power-02.rst](runs/power-02.rst)). Layout i draws 61.08 mW and
 passes all of the sign-off but DRC, every own check, the footprint check and both view checks on the working build.
 The routed equivalence then found a control hazard at the configuration unit's gates (design review P13), which is
-fixed in the RTL; on the fixed layout the routed netlist is proved equal to the placed one. The fixed layout's whole
-sign-off from a fresh checkout and the release run are open.
+fixed in the RTL. On the fixed layout (61.48 mW) the routed netlist is proved equal to the placed one and the
+sign-off's slack, clocks, electrical and power checks pass. Its whole sign-off from a fresh checkout and the release
+run are open.
 
 Targets of release 1.1, from signoff-08 (the layout of 1.0, whose figures 1.1 keeps) where the sign-off or an own
 check measures them:
