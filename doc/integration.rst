@@ -12,16 +12,16 @@ enter on the west edge next to each other. Only one of them drives the core at a
 asynchronous to both. ``scan_clk`` is used only with ``test_mode`` high.
 
 The port budgets are counted from the mean arrival of ``core_clk`` at the slice's registers, not from the clock pins.
-The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.4 to 2.5 ns at the
-slow corner and about 1.0 ns at the fast corner in release 1.1, clock mux included; about 0.15 ns more in 1.2, whose
-gated registers sit behind one more stage). The chip's clock tree should therefore deliver
+The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.4 to 2.7 ns at the
+slow corner and about 1.1 ns at the fast corner in release 1.2, clock mux included; about 0.15 ns less in 1.1, whose
+registers sat one clock gate stage nearer the pins). The chip's clock tree should therefore deliver
 ``clk_bx3`` and ``clk_bx2`` to the slice's pins early by that insertion, so that the slice's registers are clocked
 together with the hit senders and the segment merger.
 
 A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
-opposite directions at the two sides of the slice. The figures below are read from release 1.1's func_fast models at a
-load of 0.020 pF and a clock slew of 0, before the chip's derates (func_slow differs by under 15 ps). Release 1.2's
-models move them by about the change of insertion; its views are the reference.
+opposite directions at the two sides of the slice. The figures below are read from the func_fast models of release 1.2
+(views of run signoff-11's layout), with release 1.1's in brackets, at a load of 0.020 pF and with both slews at 0,
+before the chip's derates (func_slow differs by under 15 ps).
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +31,29 @@ models move them by about the change of insertion; its views are the reference.
      - model figure, fast corner
      - effect of a pin edge aligned with the chip's registers
    * - ``seg_*`` clock-to-output
-     - 2.59 to 3.28 ns
-     - 1.17 to 1.34 ns
+     - 2.84 to 3.15 ns (2.59 to 3.28)
+     - 1.24 to 1.36 ns (1.17 to 1.34)
      - the merger's setup margin shrinks and its hold margin grows by that delay
    * - ``err_*`` clock-to-output
-     - 3.18 to 3.77 ns
-     - 1.33 to 1.53 ns
+     - 3.57 to 4.09 ns (3.18 to 3.77)
+     - 1.48 to 1.65 ns (1.33 to 1.53)
      - as for ``seg_*``
    * - ``hit_*`` hold
-     - 1.50 to 2.03 ns
-     - 0.76 to 0.93 ns
+     - 1.50 to 1.87 ns (1.50 to 2.03)
+     - 0.73 to 0.84 ns (0.76 to 0.93)
      - a hit must stay valid that long after the pin edge, against 0.2 ns of input hold from the senders, so
        hold fails by the figure less 0.2 ns
    * - ``hit_*`` setup
-     - -1.67 to -1.14 ns
-     - -0.78 to -0.61 ns
+     - -1.53 to -1.15 ns (-1.67 to -1.14)
+     - -0.70 to -0.58 ns (-0.78 to -0.60)
      - the senders gain that much setup margin
 
-A tree that is only balanced at the pins therefore needs about 1.9 ns of extra delay on the hit lines at the slow
-corner and 0.8 ns at the fast corner, so balancing the clock to the slice's registers is the better choice. The same
-holds for ``pclk`` and the APB requester, with an insertion of about 0.8 ns at the slow corner.
+A tree that is only balanced at the pins therefore needs about 1.7 ns of extra delay on the hit lines at the slow
+corner and 0.7 ns at the fast corner, so balancing the clock to the slice's registers is the better choice. The same
+holds for ``pclk`` and the APB requester, with an insertion of about 1.0 ns at the slow corner in release 1.2 (the
+mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-11) against about 0.8 ns in 1.1. The
+``apb_rdata`` clock-to-output in the models rose from 1.31 to 1.65 ns (1.1) to 1.58 to 2.14 ns (1.2) at the slow
+corner; how much of that is the tree and how much the output wires was not broken down.
 
 Mode switches
 -------------
@@ -129,13 +132,14 @@ density over the slice are for the chip's fill and the chip's DRC to judge.
 Power
 -----
 
-Release 1.2 draws 61.1 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
-slow corner, 120.24 MHz, run power-02), so eight slices draw about 489 mW instead of 666 mW. The saving comes from
-clock gates on the configuration tables and settings, close control's slots, the builders' hit counts and the seed
-queues, which hold their values in nearly every cycle. The event buffers' 20.9 mW are their real accesses and stay.
-Function, registers and ports are release 1.1's, cycle for cycle. The clock tree now carries 2,924 gate copies, and
-its insertion delay to the registers rose to about 2.6 to 2.7 ns at the slow corner (2.5 in 1.1), which the 1.2
-timing models carry.
+Release 1.2 draws 61.5 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
+slow corner, 120.24 MHz, run signoff-11; the breakdown before and after is in run power-02), so eight slices draw about
+492 mW instead of 666 mW. The saving comes from clock gates on the configuration tables and settings, close
+control's slots, the builders' hit counts and the seed queues, which hold their values in nearly every cycle. The
+event buffers' 20.9 mW are their real accesses and stay. Function, registers and ports are release 1.1's, cycle for
+cycle. The clock tree now carries 3,079 clock gate cells (148 gates and 2,931 copies, against 13 gates and 642 copies
+in 1.1), and its insertion delay to the registers rose to about 2.65 ns at the slow corner (2.5 in 1.1), which the
+1.2 timing models carry.
 
 Spare cells and ECOs
 --------------------

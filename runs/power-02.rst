@@ -181,6 +181,83 @@ estimates). The sign-off's slack, clocks, electrical and power checks pass on it
    PASS  clocks       24 of 24 items passed, 461 s
    figures: power_mw=61.479 period_ns=8.3167 setup_slack_ns=0.64763 hold_slack_ns=0.063783
 
-``make clock-tree`` on its parasitics gives 2.661 / 2.645 ns of insertion and 0.545 ns of skew. The rest of the
-sign-off on layout l, its own checks, and the whole sign-off from a fresh checkout are the next step.
+``make clock-tree`` on its parasitics gives 2.661 / 2.645 ns of insertion and 0.545 ns of skew.
+
+Layout l is release 1.2's layout. A fresh checkout of commit 2dae1a4 rebuilt it byte for byte (synthesized netlist,
+routed DEF and netlist equal by md5 to the working build's) and signed it off in run signoff-11.
+
+Before and after
+----------------
+
+Release 1.1 is run power-01 (the sign-off's ``power`` check on the 1.1 layout at tag v1.1, 83.29 mW); release 1.2 is
+the ``power`` check of run signoff-11 on layout l (61.48 mW). Both tables come from ``scripts/power_breakdown.py`` on
+those runs' folders and final netlists; the six builders, clusterers, mappers and event buffers are summed.
+
+By class, in mW:
+
+=================================  =====  =====  ======
+class                              1.1    1.2    change
+=================================  =====  =====  ======
+register internal                  39.05  16.73  -22.32
+clock network                      17.96  18.20  +0.24
+event buffers (6), port A          11.26  11.26  0.00
+event buffers (6), port B          9.41   9.41   0.00
+combinational                      3.82   4.07   +0.26
+register output switching          1.17   1.17   0.00
+event buffers (6), other pins      0.20   0.20   0.00
+output memories (2), port A        0.17   0.17   0.00
+output memories (2), port B        0.13   0.13   0.00
+leakage                            0.08   0.08   0.00
+output memories (2), other pins    0.05   0.05   0.00
+total                              83.29  61.48  -21.81
+=================================  =====  =====  ======
+
+By unit, in mW (register counts are equal in both releases):
+
+=======================================  =========  ==============  ==============  ==============
+unit                                     registers  registers       clock network   total
+                                                    1.1 / 1.2       1.1 / 1.2       1.1 / 1.2
+=======================================  =========  ==============  ==============  ==============
+u_buffer (6)                             120        0.61 / 0.65     0.37 / 0.35     21.86 / 21.88
+u_search                                 3712       9.76 / 6.71     4.80 / 4.65     14.58 / 11.37
+u_config                                 2567       10.63 / 0.12    2.92 / 2.28     13.56 / 2.41
+u_builder (6)                            1656       7.58 / 4.00     1.04 / 1.16     8.63 / 5.17
+u_close                                  1470       5.82 / 0.59     1.61 / 2.03     7.43 / 2.62
+clock trunk and mux (shared)             0          --              6.44 / 6.98     6.44 / 6.98
+logic cells (their names carry no unit)  0          --              --              3.84 / 4.10
+u_output                                 497        1.94 / 1.95     0.45 / 0.45     2.74 / 2.75
+u_clusterer (6)                          294        1.44 / 1.43     0.15 / 0.10     1.60 / 1.52
+u_readout                                229        1.08 / 1.07     0.08 / 0.07     1.15 / 1.14
+u_mapper (6)                             162        0.79 / 0.80     0.01 / 0.02     0.80 / 0.82
+u_formatter                              80         0.34 / 0.35     --              0.34 / 0.35
+u_apb                                    84         0.15 / 0.15     0.09 / 0.12     0.24 / 0.27
+u_clock_mux, u_core_reset, spare cells   66         0.08 / 0.08     --              0.08 / 0.08
+=======================================  =========  ==============  ==============  ==============
+
+Each step against the plan of power-01, in mW saved:
+
+=====  ====================================  ========  =====  =================================================
+step   change                                estimate  saved  why it differs
+=====  ====================================  ========  =====  =================================================
+1      configuration unit                    10.5      11.15  more than planned: registers saved 10.51, and its
+                                                              clock network fell by 0.64 where the estimate let
+                                                              the gate copies add to it
+2      close control                         4.8       4.81   as planned; its registers saved 5.23 and its clock
+                                                              network grew by 0.42 (gate copies split to 60 um)
+3      builders' hit counts                  3.5       3.46   0.04 less: registers saved 3.58, and the clock
+                                                              network of the builders grew by 0.12 with 48 gates
+                                                              and their copies
+4      seed queues                           2.9       3.20   more than planned: registers saved 3.05, and the
+                                                              clock network fell by 0.15
+5      clock tree for the new gates          --        -0.54  less than planned: the shared trunk grew by 0.54,
+                                                              because it now drives 2,424 more clock gate cells
+                                                              and the sized cells of the latest registers
+--     enable logic of the gates             --        -0.26  not in the plan: the combinational class grew by
+                                                              the enables' decode
+=====  ====================================  ========  =====  =================================================
+
+Together 21.81 mW were saved against 21.7 estimated. The clock network as a whole did not shrink (17.96 to 18.20 mW):
+its 3,079 clock gate cells (gates and their copies) draw 6.02 mW against 1.86 mW for 655 in 1.1, and the buffers and inverters of the tree 14.39
+against 18.10 mW, because the leaves behind closed gates stand still. Cell totals by kind are from the two runs'
+``power/instances.tsv``.
 

@@ -39,3 +39,4 @@ power-02i,ddbd276,sign-off subset and own checks,0.260,0.0,0.059,0,0,2399046,pin
 power-02j,bc975b9,final GDS (working build),0.791,0.0,0.054,0,0,,gate's own cell removed; tree meets the aim with no cell sized; routed equivalence INCONCLUSIVE on the configuration gates' control hazard (P13)
 power-02k,94a9a00,final GDS (working build),0.651,0.0,0.051,0,0,,P13 fix: configuration gates open on take; routed equivalence INCONCLUSIVE: 2918 gate copies without partner once the gate's own cell is gone
 power-02l,f98b7e2,sign-off subset and routed equivalence,0.648,0.0,0.064,0,0,,layout i with the P13 fix; routed netlist proved equal to the placed one; slack clocks electrical power pass; insertion 2.661 / 2.645 skew 0.545; power 61.48 mW
+signoff-11,2dae1a4,release 1.2 signed off from a fresh checkout,0.648,0.0,0.064,0,0,2401497,make signoff --record exits 0 in 5779 s: SIGNOFF PASS 28 passed with the power_mw goal (61.48 mW); DRC 4557 s; own checks view checks and footprint pass; results equal the working build
