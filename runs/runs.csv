@@ -40,3 +40,4 @@ power-02j,bc975b9,final GDS (working build),0.791,0.0,0.054,0,0,,gate's own cell
 power-02k,94a9a00,final GDS (working build),0.651,0.0,0.051,0,0,,P13 fix: configuration gates open on take; routed equivalence INCONCLUSIVE: 2918 gate copies without partner once the gate's own cell is gone
 power-02l,f98b7e2,sign-off subset and routed equivalence,0.648,0.0,0.064,0,0,,layout i with the P13 fix; routed netlist proved equal to the placed one; slack clocks electrical power pass; insertion 2.661 / 2.645 skew 0.545; power 61.48 mW
 signoff-11,2dae1a4,release 1.2 signed off from a fresh checkout,0.648,0.0,0.064,0,0,2401497,make signoff --record exits 0 in 5779 s: SIGNOFF PASS 28 passed with the power_mw goal (61.48 mW); DRC 4557 s; own checks view checks and footprint pass; results equal the working build
+release-04,2f89ff1,release 1.2 sign-off (release run),0.648,0.0,0.064,0,0,2401497,release run SIGNOFF PASS 30 passed in 1277 s: lock record goals (power_mw 61.479) pass; mutants 26 of 30 and 18 of 20 by the locked bench; extra DRC rules in signoff-11

@@ -4,73 +4,71 @@
 events from six detector-plane hit streams into six SRAM event buffers, clusters the hits along pixel columns, maps
 them to plane coordinates, finds track segments (seed in y1, pair in y2, confirmation in y3 and two of three x planes)
 and sends 64-bit segment records exactly 72 core cycles after each event closes, at 120.24 MHz in fast mode or
-80.16 MHz in slow mode. Registers are reached over APB3. The block is flat: about 70,000 routed cells and eight SRAM
+80.16 MHz in slow mode. Registers are reached over APB3. The block is flat: about 73,400 routed cells and eight SRAM
 macros.
 
 ![Routed layout](doc/images/tsf_slice_routed.png)
 
-The picture is the release layout (six event buffers in a north and a south row, the two output buffers back to back
-at the east end), drawn from `build/flow/final.def` of commit bf1773f.
+The picture is the release 1.2 layout (six event buffers in a north and a south row, the two output buffers back to
+back at the east end), drawn by `flow/picture.tcl` from `build/flow/final.def` of run signoff-11 (commit 2dae1a4) and
+scaled to 800 pixels wide with ImageMagick.
 
 ## Status
 
-The current release is **1.1** (tag v1.1). Release 1.2, a power release on a new mask set with 1.1's function and
-footprint, is in work on main and not yet declared: it must draw at most 70.0 mW in the fast workload, against
-83.3 mW for 1.0 and 1.1, with every other target held.
+The current release is **1.2** (tag v1.2), a power release on a new mask set with release 1.1's function, programming
+model and footprint: it draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with every other target
+held. Where the power went and what each step saved are in [runs/power-01.rst](runs/power-01.rst) and
+[runs/power-02.rst](runs/power-02.rst); what changed for the chip is in the integration notes.
 
 | release | tag and commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | v1.0, 48ed8a0 | first release | release-01 |
 | 1.0.1 | v1.0.1, c414420 | 1.0's layout; timing models' output tables timed on the routed layout | signoff-08, release-02 |
 | 1.1 | v1.1, ddbe0ee | metal-only ECO on 1.0.1 with 13 spare cells: a masked error cause no longer sets `ERR_STATUS`; `ID` reads 0x54534602 | release-03, signoff-09, signoff-10 |
+| 1.2 | v1.2, 2f89ff1 | new layout on all layers: clock gates on 135 more register groups, clock tree planned for them; 1.1's function and footprint | signoff-11, release-04 |
 
 Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
-1.0.1 (2 h 11 min, run signoff-08), and `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only
-ECO on it (4 h 8 min, run signoff-10 at 7cb2506, which changed only records since v1.1). Both end in **SIGNOFF PASS**
-from a fresh checkout with an empty build folder. On main, 1.1 is folded into the sources (its patches applied to
-`rtl/`, `model/`, `tb/` and `tests/cases/`), and its metal-only ECO stage and planner stayed at tag v1.1, because the
-planner finds 1.1's nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
+1.0.1 (2 h 11 min, run signoff-08), `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only ECO
+on it (4 h 8 min, run signoff-10), and `git checkout v1.2 && make signoff` builds and signs off 1.2 (1 h 36 min,
+run signoff-11). Each ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder. From 1.2 on, 1.1 is
+folded into the sources, and 1.1's metal-only ECO stage and planner stay at tag v1.1, because the planner finds 1.1's
+nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
 
-Release 1.2 so far: where the power goes ([runs/power-01.rst](runs/power-01.rst)), the plan's review (design review
-P7 to P12), and the gated RTL with its layouts ([runs/power-02.rst](runs/power-02.rst)). Layout i draws 61.08 mW and
-passes all of the sign-off but DRC, every own check, the footprint check and both view checks on the working build.
-The routed equivalence then found a control hazard at the configuration unit's gates (design review P13), which is
-fixed in the RTL. On the fixed layout (61.48 mW) the routed netlist is proved equal to the placed one and the
-sign-off's slack, clocks, electrical and power checks pass. Its whole sign-off from a fresh checkout and the release
-run are open.
+Targets of release 1.2, from run signoff-11 (`make signoff` from a fresh checkout: the sign-off, the own checks and
+the view checks of one layout):
 
-Targets of release 1.1, from signoff-08 (the layout of 1.0, whose figures 1.1 keeps) where the sign-off or an own
-check measures them:
-
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
-| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`), signoff-08 |
-| close to first record, every event, both modes | exactly 72 | 72 in every run | bench, signoff-08 |
-| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path`, signoff-08 |
-| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.829 / +0.061 ns | sign-off `slack`, signoff-08 |
-| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.513 / 2.498 ns | `make clock-tree` with extracted parasitics, signoff-08 |
-| clock skew, memories included | at most 0.6 ns | 0.480 ns | `make clock-tree`, signoff-08 |
-| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist, signoff-08 |
-| static IR drop | at most 3% | 0.047%, fed at the chip's strap crossings | sign-off `ir`, signoff-08 |
-| power, fast workload | at most 70.0 mW from 1.2 on | 83.3 mW | sign-off `power`, signoff-08 |
-| DRC and LVS | clean | clean | sign-off `drc` with the extra rules, `lvs`, signoff-08 |
-| cells | at most 64,000 synthesized (locked) | 57,414 synthesized, 70,130 routed without fill | sign-off `size`; routing |
-| mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants`, signoff-08 |
-| line and branch coverage | 90% | 100% / 100% | sign-off `coverage`, signoff-08 |
-| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist, signoff-08 |
-| spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.54% | placement report, signoff-07 |
+| core cycles per event, sustained fast mode | at most 24 | 24.00 | bench `+test=workload` (sign-off `bench`) |
+| close to first record, every event, both modes | exactly 72 | 72 in every run | bench |
+| unpadded close-to-output path, fast mode | at most 63 cycles | 48 in the workload; 60 by the core schedule | `make unpadded-path` |
+| setup / hold slack, all modes, slow, typical and fast corners | at least 0 | +0.648 / +0.064 ns | sign-off `slack` |
+| clock insertion, func_fast / func_slow, slow corner, late derate | at most 2.7 ns | 2.661 / 2.645 ns | `make clock-tree` with extracted parasitics |
+| clock skew, memories included | at most 0.6 ns | 0.545 ns | `make clock-tree` |
+| shortest core_clk phase over 20 mode switches | at least 4.158 ns | 4.158 ns, first event after each switch at 72 | `make mode-switch` on the routed netlist |
+| static IR drop | at most 3% | 0.053%, fed at the chip's strap crossings | sign-off `ir` |
+| power, fast workload | at most 70.0 mW | 61.48 mW | sign-off `power` and its `power_mw` goal |
+| DRC and LVS | clean | clean | sign-off `drc` with the extra rules, `lvs` |
+| cells | 64,000 planned (locked) | 57,653 synthesized (53,908 without buffers and ties), 73,412 routed without fill | sign-off `size`; routed netlist |
+| mutants caught by the locked bench (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (27 / 19 with the extra bench) | sign-off `mutants` |
+| line and branch coverage | 90% | 100% / 99.7% (one branch that a closed gate leaves, run signoff-11) | sign-off `coverage` |
+| scan chains | 16, domain-pure | 16 chains of 79 to 720 registers shift through | `make scan-shift` on the routed netlist |
+| spare cells | 1 to 2% of the cell area | 1,550 cells, 17,690 um2, 1.36% of the routed cell area | `make utilization`; sign-off cell area |
+| footprint | release 1.1's | LEF SIZE, 394 PIN sections in order and 8 memory places equal | `make footprint` |
 
 The die is 2636.64 x 1659.42 um, frozen as a locked goal on its area, and the core size is fixed in
 `flow/settings.mk`. Run records are in [runs/](runs/), the table of runs in `runs/runs.csv`.
 
 Open items and weaknesses:
 
-- Release 1.2: the whole sign-off from a fresh checkout of the layout with design review P13's fix, the release run,
-  the views and the before-and-after record of the signed-off layout.
-- Release 1.2 clock tree: insertion meets 2.7 ns with little room (2.652 ns in power-02's layout i); the latest
-  registers' clock paths are sized to an aim where needed.
+- Release 1.2 clock tree: insertion meets 2.7 ns with about 40 ps to spare (2.661 ns); the latest registers' clock
+  paths are sized to an aim after the tree is built.
 - Release 1.2 mutants: 1 and 23 (close control's rank enable) and 11 (a seed entry's write condition inside its
-  gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time.
+  gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time. For the
+  same reason no run reaches the `else` of that write condition (`rtl/tsf_seed_queue.sv:126`), the one branch of 354
+  left uncovered.
+- Release 1.2's `pclk` insertion (about 1.0 ns at the slow corner) and the APB outputs' clock-to-output rose against
+  1.1; the cause was not broken down (integration notes, Clocks).
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
 - DRC's density rules are not run on the block: the slice has no metal fill, and its density is left to the chip's
