@@ -53,7 +53,11 @@ corner and 0.7 ns at the fast corner, so balancing the clock to the slice's regi
 holds for ``pclk`` and the APB requester, with an insertion of about 1.0 ns at the slow corner in release 1.2 (the
 mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-11) against about 0.8 ns in 1.1. The
 ``apb_rdata`` clock-to-output in the models rose from 1.31 to 1.65 ns (1.1) to 1.58 to 2.14 ns (1.2) at the slow
-corner; how much of that is the tree and how much the output wires was not broken down.
+corner. Most of it is the tree: below the APB clock select, the tree builder drove 1.2's branch through two
+``sg13g2_buf_16`` stages where 1.1's had inverters, 0.62 ns from the select to a register's clock pin against 0.38 ns
+(``apb_rdata[0]``'s path, func_fast at the slow corner, timed on both releases' routed layouts and extracted
+parasitics). ``pclk``'s insertion stays well under the 2.7 ns limit, and its port budgets and skew pass (sign-off
+``clocks``).
 
 Mode switches
 -------------

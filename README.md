@@ -67,8 +67,9 @@ Open items and weaknesses:
   gated block) survive; they differ from the RTL only while a gate is closed, and the proof ran out of time. For the
   same reason no run reaches the `else` of that write condition (`rtl/tsf_seed_queue.sv:126`), the one branch of 354
   left uncovered.
-- Release 1.2's `pclk` insertion (about 1.0 ns at the slow corner) and the APB outputs' clock-to-output rose against
-  1.1; the cause was not broken down (integration notes, Clocks).
+- Release 1.2's `pclk` insertion (about 1.0 ns at the slow corner) and the APB outputs' clock-to-output rose by about
+  0.25 ns against 1.1, because the tree builder put two non-inverting buffers on the APB branch; it stays well under
+  the 2.7 ns limit (integration notes, Clocks).
 - The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
   ports with a slew of 0.
 - DRC's density rules are not run on the block: the slice has no metal fill, and its density is left to the chip's
