@@ -18,6 +18,11 @@ if {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne ""} {
     set_load $::env(PORT_LOAD) [all_outputs]
 }
 
+# A slew at the clock ports, which the constraints leave at 0, to judge the views along their clock-slew axis
+if {[info exists ::env(PORT_CLOCK_SLEW)] && $::env(PORT_CLOCK_SLEW) ne ""} {
+    set_input_transition $::env(PORT_CLOCK_SLEW) [get_ports [lsort -unique [dict values $source_port]]]
+}
+
 # Each path end as one row
 proc write_end {stream port direction transition end} {
     global source_port
@@ -65,7 +70,7 @@ proc write_end {stream port direction transition end} {
 
 # Figures of every path end at every port
 set stream [open $::env(PORT_TIMING).new w]
-puts $stream "# mode $mode corner $corner database $::env(RESULTS_DIR)/10_eco.odb spef $::env(VIEW_SPEF) load [expr {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne {} ? $::env(PORT_LOAD) : {constraints}}]"
+puts $stream "# mode $mode corner $corner database $::env(RESULTS_DIR)/10_eco.odb spef $::env(VIEW_SPEF) load [expr {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne {} ? $::env(PORT_LOAD) : {constraints}}] clock slew [expr {[info exists ::env(PORT_CLOCK_SLEW)] && $::env(PORT_CLOCK_SLEW) ne {} ? $::env(PORT_CLOCK_SLEW) : 0}]"
 puts $stream "port,direction,kind,clock,edge,transition,value_ns,exception,endpoint,data_ns,margin_ns,latency_ns,required_ns,slack_ns,role"
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {

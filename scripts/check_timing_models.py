@@ -247,13 +247,18 @@ FIELDS = ["port", "direction", "kind", "clock", "edge", "transition", "value_ns"
 KINDS = ("setup", "hold", "clock_to_output_max", "clock_to_output_min")
 
 
-def read_flat(path):
+def read_flat(path, clock_slew):
     ports = {}
     figures = {}
     header = None
     with open(path, newline="") as stream:
         for number, line in enumerate(stream, 1):
             if line.startswith("#"):
+                # The flat timing must have had the clock slew at which the models are read.
+                match = re.search(r" clock slew (\S+)$", line.rstrip("\n"))
+                timed = float(match.group(1)) if match else 0.0
+                if abs(timed - clock_slew) > 1e-9:
+                    raise ValueError(f"{path}:{number}: timed at a clock slew of {timed} ns, read at {clock_slew}")
                 continue
             row = next(csv.reader([line]))
             if header is None:
@@ -302,7 +307,7 @@ def read_flat(path):
 
 def compare(model_path, flat_path, options):
     model = read_model(model_path, options.cell)
-    ports, flat = read_flat(flat_path)
+    ports, flat = read_flat(flat_path, options.clock_slew)
     problems = []
     rows = []
     excluded = []
@@ -330,7 +335,8 @@ def compare(model_path, flat_path, options):
                 side = "model" if figure is None else "flat timing"
                 problems.append(f"{port} {kind} {transition} against {clock} {edge}: only in the {side}")
                 continue
-            point = {"input_net_transition": options.slew, "related_pin_transition": options.slew,
+            # A clock-to-output table's input_net_transition is the clock's slew, as is a check's related pin.
+            point = {"input_net_transition": options.clock_slew, "related_pin_transition": options.clock_slew,
                      "constrained_pin_transition": options.slew,
                      "total_output_net_capacitance": options.load + pin["capacitance"][transition]}
             try:
@@ -369,7 +375,9 @@ def main():
     parser.add_argument("--cell", default="tsf_slice")
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns, absolute")
     parser.add_argument("--relative", type=float, default=0.0, help="fraction of the flat figure, if larger")
-    parser.add_argument("--slew", type=float, default=0.0, help="ns at the ports, as in the flat timing")
+    parser.add_argument("--slew", type=float, default=0.0, help="ns at the data ports, as in the flat timing")
+    parser.add_argument("--clock-slew", type=float, default=None,
+                        help="ns at the clock ports, as in the flat timing (default: --slew)")
     parser.add_argument("--load", type=float, required=True, help="pF at each output, from the constraints")
     parser.add_argument("--derate", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"),
                         help="cell delay derates of the constraints")
@@ -379,6 +387,8 @@ def main():
     options = parser.parse_args()
     if len(options.pairs) % 2:
         parser.error("give each model with its flat figures")
+    if options.clock_slew is None:
+        options.clock_slew = options.slew
 
     failed = False
     summary = []
