@@ -7,6 +7,7 @@ define port_timing_rule
 $(MODEL_CHECK_DIR)/$(TOP)_$(1)_$(2).csv: $(VIEW_DB) $(VIEW_SPEF_DIR)/$(2).spef flow/port_timing.tcl flow/port_paths.tcl flow/read_corner.tcl $(SDC_FILES)
 	@mkdir -p $(MODEL_CHECK_DIR) $(VIEW_LOGS)
 	RESULTS_DIR=$(VIEW_RESULTS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_DIR)/$(2).spef PORT_TIMING=$$@ PORT_LOAD=$(MODEL_CHECK_LOAD) \
+		PORT_CLOCK_SLEW=$(MODEL_CHECK_CLOCK_SLEW) \
 		$(LAYOUT) -exit flow/port_timing.tcl > $(VIEW_LOGS)/port_timing_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(VIEW_LOGS)/port_timing_$(1)_$(2).log; exit 1; }
 endef
@@ -15,10 +16,13 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port
 # The output load and the cell derates are those of the common constraints, because the model is timed
 # at the top as a cell under them. The reset crossings' bounds are left out of the models, so rst_n and
 # presetn are listed apart and not compared.
-# MODEL_CHECK_LOAD times the flat figures and reads the models at another load (pF), to judge the
-# models between the loads of their tables; give it its own MODEL_CHECK_DIR.
+# MODEL_CHECK_LOAD times the flat figures and reads the models at another load (pF), and
+# MODEL_CHECK_CLOCK_SLEW at another slew at the clock ports (ns, 0 in the constraints), to judge the
+# models between the points of their tables; give each its own MODEL_CHECK_DIR.
 MODEL_CHECK_LOAD ?=
-MODEL_CHECK_FLAGS ?= --tolerance 0.005 --load $(or $(MODEL_CHECK_LOAD),0.020) --derate 0.95 1.05 --exclude rst_n --exclude presetn
+MODEL_CHECK_CLOCK_SLEW ?=
+MODEL_CHECK_FLAGS ?= --tolerance 0.005 --load $(or $(MODEL_CHECK_LOAD),0.020) --clock-slew $(or $(MODEL_CHECK_CLOCK_SLEW),0) \
+	--derate 0.95 1.05 --exclude rst_n --exclude presetn
 
 # MODEL_EDIT="MODE CORNER SED" checks a copy of one model as a sed script changes it.
 MODEL_EDIT ?=
