@@ -38,3 +38,14 @@ ifneq ($(MODEL_EDIT),)
 		|| { echo "$(word 3,$(MODEL_EDIT)) leaves the model unchanged"; exit 1; }
 endif
 	$(PYTHON) scripts/check_timing_models.py $(MODEL_CHECK_FLAGS) $(MODEL_PAIRS)
+
+# The model check again at clock slews between the points of the tables' clock-slew axis
+# (VIEW_TABLE_SLEWS), each in a folder of its own; one after another, since each make walks the stamps.
+MODEL_CHECK_CLOCK_SLEWS ?= 0.125 0.25 0.5
+.PHONY: check-models-clock-slews
+check-models-clock-slews: $(VIEW_LIBERTY)
+	status=0; \
+	for slew in $(MODEL_CHECK_CLOCK_SLEWS); do \
+		$(MAKE) check-models MODEL_CHECK_CLOCK_SLEW=$$slew MODEL_CHECK_DIR=$(MODEL_CHECK_DIR)-clock-slew-$$slew || status=1; \
+	done; \
+	exit $$status
