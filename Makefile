@@ -31,6 +31,7 @@ help:
 	@echo "make views           hand-off views (GDS, LEF, Liberty and SDC for each mode and corner, netlist, DEF, SPEF)"
 	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
+	@echo "make check-models-clock-slews  the same at clock slews between the points of the models' tables"
 	@echo "make footprint       the LEF's SIZE and PIN sections and the memories' places against release 1.1's"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
@@ -65,6 +66,7 @@ signoff: $(FINAL_GDS)
 		CLOCK_TREE_STAGE=$(ECO_DB) CLOCK_TREE_DEF=$(FINAL_DEF) \
 		CLOCK_TREE_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) -k check-handoff-sdc check-models VIEW_SPEF_DIR=build/signoff/full/parasitics || status=1; \
+	$(MAKE) check-models-clock-slews VIEW_SPEF_DIR=build/signoff/full/parasitics || status=1; \
 	$(MAKE) footprint || status=1; \
 	exit $$status
 

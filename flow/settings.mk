@@ -54,5 +54,7 @@ ANTENNA_MARGIN = 10
 # Hand-off views: each output's clock-to-output delay and slew are timed on the routed layout at
 # every clock slew (ns, at the clock ports) and output load (pF, outside the block) of this grid,
 # and the Liberty views hold those figures. The loads run closely round the constraints' 0.020 pF.
-VIEW_TABLE_SLEWS = 0 0.05 0.1 0.2 0.4 0.8
+# The clock slews are close from 0.1 to 0.6 ns, where the clock ports' first cells bend the delay
+# most: with 0.2 and 0.4 alone the views read clock-to-output up to 9.7 ps early between them.
+VIEW_TABLE_SLEWS = 0 0.05 0.1 0.15 0.2 0.3 0.4 0.6 0.8
 VIEW_TABLE_LOADS = 0 0.005 0.01 0.015 0.02 0.025 0.03 0.04 0.05 0.07 0.1
