@@ -170,7 +170,8 @@ Views
 sign-off extract the parasitics, and writes the LEF, the timing models and the SDCs from the final database.
 From release 1.2 on the views are those of the new layout. Its outline, pins and memory places are release 1.1's
 (``make footprint`` compares the LEF's SIZE and PIN sections, in order, and the memories' places with 1.1's), so a
-chip floorplan made with 1.0 or 1.1 stands; the netlist, GDS, SPEF, models and SDCs are new.
+chip floorplan made with 1.0 or 1.1 stands; the netlist, GDS, SPEF, models and SDCs are new. Release 1.2.1 keeps 1.2's
+layout and rewrites only the timing models' output tables, with a closer clock-slew axis.
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +217,22 @@ clock-to-output in each model with the flat timing of the routed layout.
 
 The outputs' clock-to-output and slew tables hold figures timed on the routed layout, at every point of this grid:
 
-- clock slew at the clock pin: 0, 0.05, 0.1, 0.2, 0.4 and 0.8 ns;
+- clock slew at the clock pin: 0, 0.05, 0.1, 0.15, 0.2, 0.3, 0.4, 0.6 and 0.8 ns (from release 1.2.1; 0, 0.05, 0.1, 0.2,
+  0.4 and 0.8 ns before);
 - load outside the slice: 0, 0.005, 0.010, 0.015, 0.020, 0.025, 0.030, 0.040, 0.050, 0.070 and 0.100 pF. Each table's
   index adds the pin's own capacitance (2 to 6 fF), as the chip's timer does.
 
 The models are valid for loads from 0 to 0.100 pF and for clock slews up to 0.8 ns at the pins. Each output pin's
 ``max_capacitance`` is the largest load of its tables, so the chip's timer flags a larger load instead of extrapolating.
 At the constraints' 0.020 pF the tables equal the flat timing. Between the load points they agree with it within
-0.7 ps (model check at 0.0125, 0.035 and 0.060 pF, run views-02). The clock-slew axis was not checked between its points.
-The delays carry no derate, because the chip derates the model's arcs as it does any cell's. The inputs' setup and
-hold tables are those of the layout tool's model writer, which the model check compares at a clock slew of 0.
+0.7 ps (model check at 0.0125, 0.035 and 0.060 pF, run views-02). Between the clock slews they agree with it within
+1.5 ps (model check at 0.125, 0.25 and 0.5 ns, which ``make signoff`` runs; run signoff-12). Release 1.2's views, with
+points at 0.2, 0.4 and 0.8 ns alone, read every clock-to-output up to 5.6 ps early at a clock slew of 0.3 ns and 9.7
+ps early at 0.6 ns (run views-03): a chip that uses them with clock edges slower than 0.2 ns at the slice's pins
+should take release 1.2.1's views, which differ from 1.2's in nothing else. The delays carry no derate, because the
+chip derates the model's arcs as it does any cell's. The inputs' setup and hold tables are those of the layout tool's
+model writer, on its own axis of nine clock slews; the model check compares them at the same clock slews as the
+outputs, and at a data slew of 0.
 
 Each hand-off SDC reads on its own: the common constraints are inlined with their comments, and the port budgets
 count from the slice register whose clock arrives nearest the tree's mean at that corner, named with

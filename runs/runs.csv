@@ -42,3 +42,5 @@ power-02l,f98b7e2,sign-off subset and routed equivalence,0.648,0.0,0.064,0,0,,la
 signoff-11,2dae1a4,release 1.2 signed off from a fresh checkout,0.648,0.0,0.064,0,0,2401497,make signoff --record exits 0 in 5779 s: SIGNOFF PASS 28 passed with the power_mw goal (61.48 mW); DRC 4557 s; own checks view checks and footprint pass; results equal the working build
 release-04,2f89ff1,release 1.2 sign-off (release run),0.648,0.0,0.064,0,0,2401497,release run SIGNOFF PASS 30 passed in 1277 s: lock record goals (power_mw 61.479) pass; mutants 26 of 30 and 18 of 20 by the locked bench; extra DRC rules in signoff-11
 views-03,7e42036,timing models along the clock-slew axis,,,,,,,release 1.2 views read c2q up to 5.6 ps early at 0.3 ns and 9.7 ps at 0.6 ns clock slew (model check fails there); a 9-point axis reads within 1.5 ps at 0.25 and 0.5 ns; bad input fails at 0.3 and passes at 0
+signoff-12,c1073f0,release 1.2.1 (views) signed off from a fresh checkout,0.648,0.0,0.064,0,0,2401497,make signoff --record exits 0 in 4431 s: SIGNOFF PASS 28 passed; figures equal signoff-11; own checks view checks footprint and the model check at clock slews 0.125 0.25 0.5 pass (worst 1.5 ps)
+release-05,079bb5d,release 1.2.1 sign-off (release run),0.648,0.0,0.064,0,0,2401497,release run SIGNOFF PASS 30 passed in 862 s: lock record goals (power_mw 61.479) pass; the layout is 1.2 as released; extra DRC rules in signoff-12

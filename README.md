@@ -15,9 +15,9 @@ scaled to 800 pixels wide with ImageMagick.
 
 ## Status
 
-The current release is **1.2** (tag v1.2), a power release on a new mask set with release 1.1's function, programming
-model and footprint: it draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with every other target
-held. Where the power went and what each step saved are in [runs/power-01.rst](runs/power-01.rst) and
+The current release is **1.2.1** (tag v1.2.1): release 1.2's layout, a power release on a new mask set with release
+1.1's function, programming model and footprint, with timing models whose output tables have a closer clock-slew axis.
+It draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with every other target held. Where the power went and what each step saved are in [runs/power-01.rst](runs/power-01.rst) and
 [runs/power-02.rst](runs/power-02.rst); what changed for the chip is in the integration notes.
 
 | release | tag and commit | what changed | sign-off run |
@@ -26,16 +26,17 @@ held. Where the power went and what each step saved are in [runs/power-01.rst](r
 | 1.0.1 | v1.0.1, c414420 | 1.0's layout; timing models' output tables timed on the routed layout | signoff-08, release-02 |
 | 1.1 | v1.1, ddbe0ee | metal-only ECO on 1.0.1 with 13 spare cells: a masked error cause no longer sets `ERR_STATUS`; `ID` reads 0x54534602 | release-03, signoff-09, signoff-10 |
 | 1.2 | v1.2, 2f89ff1 | new layout on all layers: clock gates on 135 more register groups, clock tree planned for them; 1.1's function and footprint | signoff-11, release-04 |
+| 1.2.1 | v1.2.1, 079bb5d | 1.2's layout; timing models' output tables with clock slews at 0.15, 0.3 and 0.6 ns too (1.2's read up to 9.7 ps early between points, run views-03) | signoff-12, release-05 |
 
 Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
 1.0.1 (2 h 11 min, run signoff-08), `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only ECO
-on it (4 h 8 min, run signoff-10), and `git checkout v1.2 && make signoff` builds and signs off 1.2 (1 h 36 min,
-run signoff-11). Each ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder. From 1.2 on, 1.1 is
+on it (4 h 8 min, run signoff-10), `git checkout v1.2 && make signoff` builds and signs off 1.2 (1 h 36 min, run
+signoff-11), and `git checkout v1.2.1 && make signoff` does the same for 1.2.1 (1 h 14 min, run signoff-12). Each ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder. From 1.2 on, 1.1 is
 folded into the sources, and 1.1's metal-only ECO stage and planner stay at tag v1.1, because the planner finds 1.1's
 nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
 
-Targets of release 1.2, from run signoff-11 (`make signoff` from a fresh checkout: the sign-off, the own checks and
-the view checks of one layout):
+Targets of releases 1.2 and 1.2.1, from run signoff-11 (`make signoff` from a fresh checkout: the sign-off, the own
+checks and the view checks of one layout; signoff-12 gave the same figures):
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -70,8 +71,8 @@ Open items and weaknesses:
 - Release 1.2's `pclk` insertion (about 1.0 ns at the slow corner) and the APB outputs' clock-to-output rose by about
   0.25 ns against 1.1, because the tree builder put two non-inverting buffers on the APB branch; it stays well under
   the 2.7 ns limit (integration notes, Clocks).
-- The models' clock-slew axis (0 to 0.8 ns) was not checked between its points; the model check times the clock
-  ports with a slew of 0.
+- Release 1.2's timing models read clock-to-output up to 5.6 ps early at a clock slew of 0.3 ns and 9.7 ps at 0.6 ns
+  (run views-03); 1.2.1's are within 1.5 ps at every slew checked, so chips take 1.2.1's views.
 - DRC's density rules are not run on the block: the slice has no metal fill, and its density is left to the chip's
   fill and DRC (integration notes, Pins and power).
 - Release 1.1 bench: an unmasked cause exactly at a clear's edge cannot be isolated at the ports, because later causes
@@ -99,7 +100,8 @@ floorplan and utilization checks, and the mode-switch, reset and unpadded-path s
 passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS, proves the routed netlist equal to the placed one, runs the whole sign-off
-and every own check, and then checks the hand-off SDCs and timing models. `make views` builds every hand-off view
+and every own check, and then checks the hand-off SDCs and the timing models, these also between the clock slews of
+their tables. `make views` builds every hand-off view
 from a fresh checkout into `build/views` (about 16 minutes on 8 threads): it runs the layout flow, has the sign-off
 extract the parasitics, and writes the LEF, a Liberty model and an SDC for each mode and corner.
 
@@ -116,6 +118,7 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model and an SDC for each mode and corner, netlist, DEF, SPEF |
 | `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
 | `make check-models` | each Liberty model against the flat timing of the routed layout |
+| `make check-models-clock-slews` | the same at clock slews of 0.125, 0.25 and 0.5 ns, between the points of the models' tables |
 | `make footprint` | the LEF's SIZE and PIN sections and the memories' places against release 1.1's |
 | `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
 | `make power-breakdown` | the sign-off's power check on the final layout, then its figure by class, unit and register group |
