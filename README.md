@@ -17,7 +17,8 @@ scaled to 800 pixels wide with ImageMagick.
 
 The current release is **1.2.1** (tag v1.2.1): release 1.2's layout, a power release on a new mask set with release
 1.1's function, programming model and footprint, with timing models whose output tables have a closer clock-slew axis.
-It draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with every other target held. Where the power went and what each step saved are in [runs/power-01.rst](runs/power-01.rst) and
+It draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with every other target held. Where the power
+went and what each step saved are in [runs/power-01.rst](runs/power-01.rst) and
 [runs/power-02.rst](runs/power-02.rst); what changed for the chip is in the integration notes.
 
 | release | tag and commit | what changed | sign-off run |
@@ -31,9 +32,10 @@ It draws 61.5 mW in the fast workload against 83.3 mW for 1.0 and 1.1, with ever
 Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
 1.0.1 (2 h 11 min, run signoff-08), `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only ECO
 on it (4 h 8 min, run signoff-10), `git checkout v1.2 && make signoff` builds and signs off 1.2 (1 h 36 min, run
-signoff-11), and `git checkout v1.2.1 && make signoff` does the same for 1.2.1 (1 h 14 min, run signoff-12). Each ends in **SIGNOFF PASS** from a fresh checkout with an empty build folder. From 1.2 on, 1.1 is
-folded into the sources, and 1.1's metal-only ECO stage and planner stay at tag v1.1, because the planner finds 1.1's
-nets by name and function and serves no other change. The bench and vectors are locked at 1.1's.
+signoff-11), and `git checkout v1.2.1 && make signoff` does the same for 1.2.1 (1 h 14 min, run signoff-12). Each ends
+in **SIGNOFF PASS** from a fresh checkout with an empty build folder. From 1.2 on, 1.1 is folded into the sources, and
+1.1's metal-only ECO stage and planner stay at tag v1.1, because the planner finds 1.1's nets by name and function and
+serves no other change. The bench and vectors are locked at 1.1's.
 
 Targets of releases 1.2 and 1.2.1, from run signoff-11 (`make signoff` from a fresh checkout: the sign-off, the own
 checks and the view checks of one layout; signoff-12 gave the same figures):
