@@ -147,3 +147,9 @@ reason = "no register has a field in write data bits 15:13 or 31:28; unused bits
 [[goal]]
 figure = "power_mw"
 max = 70.0
+
+# Release 2.0 is a derivative in a smaller outline, 1.6:1 at 65% starting utilization, for a die of at most
+# 3.6 mm2 (release 1.2: 4,375,293 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3600000
