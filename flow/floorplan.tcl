@@ -45,8 +45,8 @@ foreach library [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The core was sized at RTL freeze for 52% utilization at an aspect of 1.6, and is now kept at
-# that size, so that small changes of the netlist no longer move the outline.
+# The core is sized from the first synthesis of the release, 65% utilization at an aspect of 1.6
+# (52% up to release 1.2), and kept at that size, so that small changes of the netlist leave the outline.
 set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
 set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -133,9 +133,9 @@ foreach left $channels {
 }
 
 # Pins
-# The block keeps release 1.1's footprint, so every signal pin goes where the frozen footprint has it
-# (written from 1.1's LEF by scripts/check_footprint.py --write); the supply pins come with the grid.
-set footprint [open flow/tsf_slice_1p1.footprint]
+# Every signal pin goes where the pin plan has it (scripts/plan_pins.py, from release 1.2's order on
+# each edge); the supply pins come with the grid.
+set footprint [open $::env(PIN_PLAN)]
 set pin ""
 set placed 0
 while {[gets $footprint line] >= 0} {

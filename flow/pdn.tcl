@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core: rails on Metal1 and TopMetal1 straps, which carry the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memories: their supply pins run upright on Metal4 near the pin edge, so Metal5 straps cross

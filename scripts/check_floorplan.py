@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.52
+UTILIZATION = 0.65
 UTILIZATION_TOLERANCE = 0.03
 WIDTH_TO_HEIGHT = 1.6
 LEAST_CHANNEL = 40.0

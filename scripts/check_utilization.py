@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the placed design, standard cells and memories over the core area, against 52%. Spare cells are
+"""Utilization of the placed design, standard cells and memories over the core area, against 65%. Spare cells are
 reported on their own and left out of the judged figure, because the outline was sized for the logic."""
 
 import argparse
@@ -10,16 +10,16 @@ import sys
 from check_run import ROOT, CheckError, existing, report, report_error, run
 
 NAME = "utilization"
-TARGET = 0.52
+TARGET = 0.65
 
-# The outline is sized for 52% with the synthesized cells, their scan twins and the memories, and rounding the
-# core to whole rows and sites moves that by under 0.01 points. Placement then only adds cells: port buffers
-# and the repair of slew and of the fanout limit of 8, which took 1.7 points of the core on the first placed
-# netlist. Two points above the target hold that repair with some room; more means that the netlist has outgrown
-# the frozen outline. Half a point below allows for cells that repair makes smaller; less means that the
-# netlist has shrunk since the outline was fixed.
+# The outline is sized for 65% (52% up to release 1.2) with the synthesized cells, their scan twins and the
+# memories, and rounding the core to whole rows and sites moves that by under 0.01 points. Placement then only adds
+# cells: port buffers and the repair of slew and of the fanout limit of 8, which took 1.7 points of the 1.x core on
+# the first placed netlist and takes about 2.1 points of the smaller 2.0 core. Two and a half points above the
+# target hold that repair; more means that the netlist has outgrown the frozen outline. Half a point below allows
+# for cells that repair makes smaller; less means that the netlist has shrunk since the outline was fixed.
 BELOW = 0.005
-ABOVE = 0.02
+ABOVE = 0.025
 TIME_LIMIT_S = 600
 
 
