@@ -155,9 +155,8 @@ foreach port [$block getBTerms] {
 # so the gates sit at the bottom of the tree and their enables reach them late. The gate cell comes
 # in one weak size only, so its leaves are smaller than those of the tree's buffers, and a larger
 # leaf puts its registers later than the tree's balance allows for. A group of registers that lie
-# apart is split further, because the weak cell's edge slows down on long wires. Every group gets a copy, the
-# first one too: the tree builder balances the gate's own cell as a plain register, so registers
-# left on it came out late. The gate's own cell stays, clocked, with no load.
+# apart is split further, because the weak cell's edge slows down on long wires. The gate's own cell
+# drives the first leaf, moved to its middle like every copy, so no gate is left clocked without a load.
 set gate_master [$db findMaster sg13g2_lgcp_1]
 set gate_report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 foreach gate [$block getInsts] {
@@ -178,11 +177,16 @@ foreach gate [$block getInsts] {
     }
     set index 0
     foreach group $leaves {
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf_$index"]
-        [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
-        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "[$gated getName]_leaf_$index"]
-        [$copy findITerm GCLK] connect $net
+        if {$index == 0} {
+            set copy $gate
+            set net $gated
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf_$index"]
+            [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+            [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "[$gated getName]_leaf_$index"]
+            [$copy findITerm GCLK] connect $net
+        }
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $net
@@ -236,12 +240,18 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
 # Each memory gets a branch of its own, taken off the trunk where the trunk passes closest to it and
 # carried by trunk-sized buffers to a driver beside its clock pins. The branches start ahead of the
 # registers' tree, so each memory clock comes early and is then delayed to its own target below.
+# The mux's OR3 drives the first trunk buffer alone. In the first 2.0 tree two branches on its output
+# slowed its edge to 0.57 ns and put 0.37 ns on every register.
 set trunk_y [lindex [[$block findInst clock_trunk_buffer_1] getLocation] 1]
-set taps [list [list $root_net $start_x [lindex [[$block findInst clock_trunk_buffer_1] getLocation] 0]]]
+set taps {}
 for {set index 1} {$index < $trunk_count} {incr index} {
     lappend taps [list [$block findNet clock_trunk_$index] \
         [lindex [[$block findInst clock_trunk_buffer_$index] getLocation] 0] \
         [lindex [[$block findInst clock_trunk_buffer_[expr {$index + 1}]] getLocation] 0]]
+}
+if {![llength $taps]} {
+    set centre_x_trunk [lindex [[$block findInst clock_trunk_buffer_1] getLocation] 0]
+    lappend taps [list $centre_net $centre_x_trunk $centre_x_trunk]
 }
 
 set memories {}
@@ -265,8 +275,11 @@ foreach inst [$block getInsts] {
         set end_y [expr {[$macro_box yMax] + $driver_offset}]
     }
 
-    # Tap on the trunk span above or below the pins, or the nearest end of the last span
+    # Tap on the trunk span above or below the pins, or the nearest end of the first or last span
     set tap [lindex $taps end]
+    if {$pin_x < [lindex $taps 0 1]} {
+        set tap [lindex $taps 0]
+    }
     foreach candidate $taps {
         lassign $candidate net from to
         if {$pin_x >= $from && $pin_x <= $to} {
@@ -320,9 +333,18 @@ set_dont_use {
 }
 set_wire_rc -clock -layer $::env(CTS_TRUNK_LAYER)
 estimate_parasitics -placement
+clock_tree_synthesis \
+    -clk_nets [list [$centre_net getName]] \
+    -sink_clustering_size $leaf_size \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr none
+
+# The small domains get trees of their own, sized by the tree builder for their own sinks and wires.
+# Built with the core tree, the APB tree came out 0.07 ns later on the first 2.0 placement, and with
+# buf_2 to buf_8 alone 0.19 ns later, because its 84 registers lie spread over about 950 x 770 um.
 set apb_clock_net [[[$block findInst {u_apb\/u_clock_select\/u_cell}] findITerm X] getNet]
 clock_tree_synthesis \
-    -clk_nets [list [$centre_net getName] [$apb_clock_net getName] clk_bx3 clk_bx2 scan_clk pclk] \
+    -clk_nets [list [$apb_clock_net getName] clk_bx3 clk_bx2 scan_clk pclk] \
     -sink_clustering_size $leaf_size \
     -max_skew $::env(CTS_MAX_SKEW) \
     -apply_ndr none

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew of the core tree in each functional mode, from the layout after the tree."""
+"""Clock insertion delay and skew of the core tree in each functional mode, and clock gates without a load, from the
+layout after the tree."""
 
 import argparse
 import math
@@ -45,10 +46,15 @@ def measure(mode, source, layout, spef, work, threads):
         memory_pins += bool(MEMORY.fullmatch(cell))
     if memory_pins != MEMORY_CLOCK_PINS:
         raise CheckError(f"{mode}: {memory_pins} memory clock pins among the sinks, not {MEMORY_CLOCK_PINS}")
+    done = re.search(r"^GATES DONE (\d+)$", output, re.M)
+    gates = re.findall(r"^GATE (\S+) (\d+)$", output, re.M)
+    if not done or int(done.group(1)) != len(gates) or not gates:
+        raise CheckError(f"{mode}: the clock gate list is incomplete, see {work}/{mode}.log")
+    unloaded = sorted(name for name, loads in gates if int(loads) == 0)
     latest = max(arrivals, key=arrivals.get)
     earliest = min(arrivals, key=arrivals.get)
     return {"insertion": arrivals[latest], "skew": arrivals[latest] - arrivals[earliest],
-            "latest": latest, "earliest": earliest, "sinks": len(arrivals)}
+            "latest": latest, "earliest": earliest, "sinks": len(arrivals), "gates": len(gates), "unloaded": unloaded}
 
 
 def main():
@@ -70,18 +76,23 @@ def main():
         return report_error(NAME, error)
 
     passed = all(figure["insertion"] <= INSERTION_LIMIT_NS and figure["skew"] <= SKEW_LIMIT_NS
-                 for figure in figures.values())
+                 and not figure["unloaded"] for figure in figures.values())
     for mode, figure in figures.items():
         if not passed:
             print(f"{NAME}: {mode} latest sink {figure['latest']}, earliest {figure['earliest']}")
+    unloaded = next(iter(figures.values()))["unloaded"]
+    for name in unloaded[:10]:
+        print(f"{NAME}: clock gate {name.replace(chr(92), '')} has no load")
     parts = [f"{mode} insertion {figure['insertion']:.3f} ns skew {figure['skew']:.3f} ns"
              for mode, figure in figures.items()]
     sinks = next(iter(figures.values()))["sinks"]
     source = os.path.relpath(os.path.abspath(arguments.layout), ROOT)
     parasitics = f"parasitics {os.path.relpath(os.path.abspath(arguments.spef), ROOT)}" if arguments.spef else \
         "parasitics estimated from placement"
+    gates = next(iter(figures.values()))["gates"]
     figure = (f"{', '.join(parts)} (at most {INSERTION_LIMIT_NS} and {SKEW_LIMIT_NS}, slow corner, late derate), "
-              f"{sinks} sinks with {MEMORY_CLOCK_PINS} memory clock pins ({source}, {parasitics})")
+              f"{sinks} sinks with {MEMORY_CLOCK_PINS} memory clock pins; {len(unloaded)} of {gates} clock gates "
+              f"without a load (none allowed) ({source}, {parasitics})")
     return report(NAME, passed, figure)
 
 

@@ -24,3 +24,24 @@ foreach pin $sinks {
     puts "SINK $cell [get_full_name $pin] [get_property $pin arrival_max_rise]"
 }
 puts "SINKS DONE [llength $sinks]"
+
+# Clock gates and the loads of their gated clocks
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_\d+$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+    }
+    puts "GATE [$inst getName] $loads"
+    incr gates
+}
+puts "GATES DONE $gates"
