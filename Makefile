@@ -13,6 +13,7 @@ include tools/views.mk
 include tools/models.mk
 include tools/equivalence.mk
 include tools/eco_demo.mk
+include tools/mutant_proofs.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test vectors function early check-floorplan signoff views power-sources power-breakdown
@@ -22,6 +23,7 @@ help:
 	@echo "make model-test      tests of the reference model"
 	@echo "make vectors         regenerate tests/cases/*.vec from the reference model"
 	@echo "make function        sign-off of lock, design, bench, coverage and mutants"
+	@echo "make mutant-proofs   mutants 1, 23 and 11 proved on their own units, and a control that must differ"
 	@echo "make synth floorplan scan pdn place    layout stages, each saved under build/flow"
 	@echo "make equivalence-place placed netlist against the RTL"
 	@echo "make equivalence-route-place  routed netlist against the placed one, chaining to the RTL"
@@ -32,7 +34,7 @@ help:
 	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make check-models-clock-slews  the same at clock slews between the points of the models' tables"
-	@echo "make footprint       the LEF's SIZE and PIN sections and the memories' places against release 1.1's"
+	@echo "make footprint       the LEF's SIZE and PIN sections and the memories' places against the 2.0 footprint, pin order against 1.2's"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
 	@echo "make checks          own checks: assertions register-trace mode-switch reset-x scan-shift clock-tree utilization unpadded-path"
@@ -93,7 +95,8 @@ power-breakdown: $(FINAL_GDS)
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(FINAL_NETLIST) > build/power_breakdown.md
 	cat build/power_breakdown.md
 
-# Footprint against release 1.1's: the LEF's SIZE and PIN sections and the memories' places
+# Footprint against release 2.0's: the LEF's SIZE and PIN sections and the memories' places, and the
+# order and layers of the pins along each edge against release 1.2's
 .PHONY: footprint
 footprint: $(VIEW_LEF) $(FINAL_GDS)
 	$(PYTHON) scripts/check_footprint.py $(VIEW_LEF) $(FINAL_DEF)
