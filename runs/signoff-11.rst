@@ -13,9 +13,11 @@ compared the footprint with release 1.1's, and exited 0.
 Sign-off
 --------
 
+The clone had no locked limits beside it, so the sign-off's ``lock`` check had nothing to compare and was not
+applicable. The release run compares the lock. The other lines of the verdict follow.
+
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        17 of 17 items passed, 40 s
    PASS  coverage     3 of 3 items passed, 207 s
            note: branches: 99.7% by the design's own bench alone, which is what binds at a release

@@ -10,9 +10,11 @@ changed.
 Sign-off
 --------
 
+The clone had no locked limits beside it, so the sign-off's ``lock`` check had nothing to compare and was not
+applicable. The release run compares the lock. The other lines of the verdict follow.
+
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        17 of 17 items passed, 35 s
    PASS  coverage     3 of 3 items passed, 164 s
    PASS  equiv        6 of 6 items passed, 192 s
