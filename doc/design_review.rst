@@ -270,3 +270,154 @@ Checked and not shown to fail:
    * - hold at the fast corner
      - Not shown. Paths from ungated registers into gated ones (the hit counts from ``write_address``, scan hops) lose
        the gate's delay of hold margin, which the flow's hold repair pads.
+
+Release 2.0 floorplan plan
+--------------------------
+
+The Release 2.0 part of the specification's Floorplan section was reviewed against the requirements, the
+specification's Clocks and Sizes and margins sections, and the settings and scripts of the floorplan, power grid,
+placement, clock tree, global route and pin plan that it names. Release 1.2's build is the reference for figures. Cell
+areas and wire crossings were read from its routed DEF, clock and memory path delays come from static timing of that
+DEF with the sign-off's slow-corner parasitics (func_fast, late derate), and strap positions from the grid generator
+run on an empty core of each outline. No 2.0 layout had been built when the plan was read. The fix column gives what
+was changed, and the last column the runs that then decided each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The tree stage now hands each gate's first leaf to the gate's own cell, placed in the middle of its
+       registers. That is the arrangement of run power-02's layout b (commit 5785784, the same code but for the
+       60 um split), in which registers on a gate's own cell came up to 0.17 ns after those on its copies, 2.814 ns
+       against at most 2.640 ns, because the tree builder balances the gate's own clock pin as a plain sink (commit
+       9817982). Release 1.2 has 145 such gates with 2,931 leaves, so about 145 leaves of some 380 registers would
+       be late again. Seven of the eight memories are held at the floor of 0.5 ns before the latest register
+       (``memory_clocks.rpt``, target 2.119 ns against 2.619 ns), so a later register also moves every memory clock
+       later and takes the same time off the read paths.
+     - serious
+     - Not shown on 2.0: the own cell drives its first leaf and is moved to the leaf's middle like every copy, which
+       layout b did not do (commit 3df680b). In six trees on the 2.0 placement the latest register stayed at or under
+       2.609 ns with no cell sized, and the routed layout is proved equal to the placed one.
+     - runs cts-04 and route-02 (``make clock-tree``: 0 of 2,994 gates without a load, insertion 2.509 ns;
+       ``make equivalence-route-place``)
+   * - F2
+     - The expectation of 2.45 to 2.55 ns rests on "about 0.1 ns" a trunk stage. On 1.2's routed layout the trunk takes
+       0.879 ns from the OR3 output (0.568 ns) to the die centre (1.447 ns), and each ``sg13g2_buf_16`` adds 0.151 to
+       0.231 ns of cell delay. A stage that is left out leaves its wire and memory branch taps to the others, so each
+       of three stages drives 386 um instead of 324 um. The only record of other trunk spacings (commit a189c21) has
+       every spacing tried from 200 to 660 um worse than 350 um, 2.903 to 3.344 ns against 2.767 ns. The budget table
+       of the Clocks section is already exceeded in 1.2 (trunk 0.879 against 0.8 ns, tree 1.214 against 1.0 ns).
+     - moderate
+     - Both were compared on the first 2.0 placement: three stages ended 0.02 ns later than four, so the trunk keeps
+       four stages 350 um apart. The expectation in the specification is now the measured one, and the sizing step
+       keeps its aim of 2.62 ns. The margin comes from the OR3 that drives the trunk alone and the shorter tree.
+     - run cts-04 (trees C and E), run route-02
+   * - F3
+     - The room table counts 1,188,800 um2 as 1.2's routed cells and spares. That is the placed area
+       (``place.area.rpt``, 1,188,628 um2). The routed area is 1,305,063 um2 (run signoff-11), because the tree, the
+       gate copies and repair add 116,435 um2 after placement. The table also counts the corners east of the rows, of
+       which 1.2 used 5,666 of 193,569 um2, and ignores the memory halos along the band (42,940 um2). Taking the band
+       without halos, corners and output buffers (2,110,475 um2 in 2.0), the mean density is 56.3% when placed and
+       61.8% when routed, against 42.0% and 46.1% in 1.x. ``PLACE_DENSITY`` 0.60 then leaves almost no room for what
+       is added after placement or for the routability spreading that cleared run route-01's overflow.
+     - moderate
+     - The table now takes the band between halos and 1.2's placed and routed areas (56.4% and 61.9%). The trial
+       placement gave a least feasible density of 0.529 and its global route ended with no overflow at a target of
+       0.60, which stays.
+     - run place-02
+   * - F4
+     - The output buffers keep the east end of the band, but with the core 273 um narrower they now reach x = 1636.29 um
+       (halo), under the y3 and x3 memories. East of that line 1.2 placed 492,446 um2 of its routed cells, 226,615 um2
+       of them in ``u_search``, whose seed queues and y arrays lie above the output buffers and whose x arrays lie below
+       them. In 2.0 that part of the band is only the two lanes, 342.8 um high between halos, 488,716 um2 together,
+       against 929,420 um2 in 1.x, so it loses 47% of its room while the die loses 19.5%. 1.2's placement there would
+       fill it to 101%. The plan does not say where the search engine and the mapper-to-array paths go.
+     - serious
+     - Not shown: the placer spreads the search engine over the band, and the lanes end at 55.0% and 56.1% against
+       53.8% west of them, with 158,486 um2 of the search engine in them. The global route has no overflow, and the
+       routed layout meets setup by +0.524 ns. No region was needed.
+     - runs place-02 and route-02
+   * - F5
+     - With ``PDN_STRAP_OFFSET`` 27.94 the grid generator puts 31 VSS straps at x = 42.34 to 2310.34 um and 31 VDD
+       straps at 80.14 to 2348.14 um. The last VDD strap reaches 1.02 um past the core's east edge, while 25.94 um are
+       left at the west edge, so the pairs are not even. The first VDD strap is 65.74 um from the west core edge
+       (1.x 56.70 um), where 1.2's worst VDD drop lies (the clock mux row, x = 15 to 32 um, y = 911 um, 0.507 mV).
+       The drop stays far within 3%.
+     - minor
+     - Offset 14.46 um (commit f1069c1), derived in the specification. The grid stage's DEF has the outer strap edges
+       12.46 um inside the core at both edges.
+     - grid stage of the 2.0 layout (``4_pdn.def``), sign-off ``ir`` in the release's sign-off run
+   * - F6
+     - The pin plan does not spread the APB and test pins. Release 1.1's pins are two tracks apart, so the least gap
+       of ``spread()`` pushes every compressed place back to its old one. 73 of the 83 north pins stay at 2161.92 to
+       2231.04 um and the other ten are pressed to 2330.88 to 2339.52 um. On the south edge 32 pins stay at 2161.92
+       to 2191.68 um and three go to 2337.60 to 2339.52 um. A mean pitch of 2.1 um is what the text claims, not what the
+       script writes.
+     - minor
+     - The specification now describes the pins as placed. They were kept so: 1.x routed them without a violation,
+       and the north and south pins keep their 1.x places.
+     - ``make footprint`` on the placed layout (394 pins, order on each edge equal to 1.2's), run route-02
+   * - F7
+     - Memory branch buffers are spaced by ``CTS_TRUNK_SPACING``, so raising it to 390 um for the trunk also spaces the
+       branches 390 um apart. The Clocks section still says at most 350 um.
+     - minor
+     - The trunk went back to 350 um (F2), so the branches are 350 um apart again.
+     - run cts-04, sign-off ``clocks`` and ``electrical`` in the release's sign-off run
+
+F1 and F4 were to be settled before the first routed 2.0 layout, and F2 and F3 on its placement. All four were decided
+on the first placement and its trees (runs place-02 and cts-04), before the layout was routed.
+
+Checked and not shown to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - what was found
+   * - Metal5 over the memories
+     - 1.2 routes only 2,397 um of Metal5 and 314 um of Metal2 over the eight memories, of 873,494 um of Metal5 in
+       all. The trunk runs in the band at the clock pins' height (about y = 816 um in 2.0), and the branches stay in
+       the band. Nothing in the plan crosses the rows, so only a detour of a crowded band would use them.
+   * - wires across the band
+     - At most 1,458 horizontal wires cross a vertical cut through 1.2's band (x = 1445 um, Metal3 and Metal5),
+       26% of its tracks and 30% of those of the 1019.5 um band of 2.0. At x = 1915 um, 1,138 wires cross the two lanes
+       beside the output buffers, which would be 35% of the 2.0 lanes. 1.2 uses 20 to 23% of Metal2 to Metal4
+       and 17% of Metal5. Outside the memories 2.0 has 27% fewer tracks on Metal2 to Metal4, while wire gets at
+       most 10 to 14% shorter, so about 25 to 28% is expected. Local crowding is not decided by this (F3, F4).
+   * - pin density
+     - 105 of the 118 APB and test pins keep their 1.1 places, two tracks apart, which 1.2 routed without a
+       violation (F6). The first pin lies 0.51 um east of the memory halo, since the rows end at 2151.41 um in the
+       DEF and not at 2150.87 um as in the plan.
+   * - memory read paths
+     - 1.2's worst read slack is +0.72 ns (``u_buffer_y1``) to +0.87 ns for the event buffers and +1.49 ns for the
+       output memories. The read registers sit at the pins, so the new distances do not change them. Only the
+       memory clock floor moves them (F1).
+   * - search loop
+     - The worst path into ``u_search/u_loop`` in 1.2 has +1.52 ns (from ``u_mapper_y1``). The band is lower and
+       narrower, so the loop's distances shrink unless the seed queues are parted from the y arrays (F4).
+   * - skew
+     - 1.2 has 0.545 ns with the memories at the 0.5 ns floor on estimates. The floor follows the latest register,
+       so the spread stays near that figure whatever the insertion.
+   * - hold at the fast corner
+     - 1.2 has +0.064 ns after repair at both corners. A shorter tree changes the paths that repair pads, which
+       the first routed layout decides.
+   * - small clock domains
+     - In 1.2 ``clk_bx3`` reaches the mux through one ``sg13g2_buf_16`` (0.119 ns of the 0.568 ns to the OR3
+       output). The plan's call built ``clk_bx3`` and ``clk_bx2`` from buf_2 to buf_8. The flow went back to the
+       tree builder's own cells for every small domain (run cts-04). ``pclk`` has no insertion limit, and the scan
+       clock delay before the APB clock select adjusts itself.
+   * - static IR drop
+     - 1.2 has 0.047% on VDD and 0.053% on VSS. With 1.24 times the current density and F5, the drop should stay
+       under about 0.1% against 3%.
+   * - utilization window
+     - 1.2's placed design would be 66.56% of the 2.0 core, inside the window of 64.5 to 67.5%.
+   * - spare bins
+     - The bottom and top bin rows hold only 23.4 and 24.3 um of the band, but groups follow the cell area, so
+       they get few.

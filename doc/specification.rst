@@ -394,9 +394,21 @@ Sizes and margins
    * - search loop
      - about 4.4 ns
      - seed register fanout to ten 12-bit window compares and the match register
+   * - core outline, releases 1.x
+     - 2607.84 x 1629.18 um
+     - 52% of (962,682 + 157,722 + 1,096,434) um2 at 1.6:1, below
+   * - core outline, release 2.0
+     - 2334.72 x 1459.08 um
+     - 65% of the same sum at 1.6:1: 386 rows and 4,864 sites, 65.08%
+   * - die, release 2.0
+     - 2363.52 x 1489.32 um, 3,520,038 um2
+     - core plus 14.40 um and 15.12 um on each side, 1.587:1, 19.5% less than 1.x
 
 Floorplan
 ---------
+
+Releases 1.x
+~~~~~~~~~~~~
 
 The outline is derived from the first synthesis: core area = (standard-cell area with scan flops + 1,096,435 um2 of
 memories) / 0.52, with the width 1.6 times the height, long east to west. The six event buffers (685.49 x 219.77 um, pins
@@ -447,3 +459,90 @@ clock sink nor on a scan chain.
 
 The 1,550 cells take 17,690 um2, 1.54% of the placed logic area. Their instance names start with ``spare_``. The
 utilization check judges the placed design without them and reports both figures.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the same slice in a smaller outline for the chip's next floorplan, with 1.2's function and netlist. Its
+first synthesis gives the same cells as 1.2's (962,682 um2, 157,722 um2 more with scan flops, and 1,096,434 um2 of
+memories), so at 65% the core takes 3,410,521 um2. At 1.6:1 that is 1460.0 um high, rounded to 386 rows (1459.08 um),
+and 2334.72 um wide (4,864 sites). Utilization comes out at 65.08%. With the 1.x margins the die is 2363.52 x
+1489.32 um, 3,520,038 um2 against the goal of at most 3,600,000 um2 (``die_area_um2`` in ``signoff/tsf_slice.toml``).
+``make check-floorplan`` and ``make utilization`` hold the placed design to 65% at 1.6:1.
+
+The memories keep their rows, orientations and pin edges: y1, y2 and y3 against the north core edge (R0, pins facing
+south), x1, x2 and x3 against the south edge (MX, pins facing north), 40 um channels with soft blockages over their
+mouths, and 10 um halos. The rows still start at the west core edge and end at x = 2150.87 um, which leaves 198 um of
+free edge east of them, north and south. The logic band runs from y = 234.89 to 1254.43 um, 1019.5 um high against
+1189.6 um in 1.x. The output buffers stay back to back at the east end of the band (x = 1646.29 to 2349.12 um), the
+upper one from y = 754.66 to 891.63 um (MX, pins north) and the lower one from 597.69 to 734.66 um (R0, pins south),
+so each still faces a lane of 363 um to the memory row.
+
+.. list-table:: Room for the standard cells
+   :header-rows: 1
+
+   * - area
+     - 1.x
+     - 2.0
+   * - logic band between the memory halos, whole width
+     - 3,050,240 um2
+     - 2,333,646 um2
+   * - less the output buffers and their halos
+     - 226,925 um2
+     - 226,925 um2
+   * - room for cells
+     - 2,823,315 um2
+     - 2,106,721 um2
+   * - mean density, release 1.2's placed cells and spares (1,188,628 um2)
+     - 42.1%
+     - 56.4%
+   * - mean density, release 1.2's routed cells and spares (1,305,063 um2)
+     - 46.2%
+     - 61.9%
+
+The free corners east of the memory rows (about 79,000 um2 in 2.0) are left out, because the placer used only 3% of
+them in 1.2. The output buffers now reach x = 1636.29 um with their halo, so the two lanes beside them (342.8 um high
+between halos) hold 488,716 um2 against 929,420 um2 east of the same line in 1.x. That is where 1.2 placed most of the
+search engine (design review F4). The placer's target density stays at 0.60, and the first 2.0 placement decides
+whether it holds (run place-02): global placement reports a least feasible density of 0.529, the lanes end at 55.0%
+and 56.1% of cell area against 53.8% in the band west of them, and the global route ends with no overflow.
+
+The pins keep their edges, layers and order along each edge (``scripts/plan_pins.py`` writes
+``flow/tsf_slice_2p0.pins`` from release 1.2's footprint, and ``flow/floorplan.tcl`` places them from it). The hit
+streams, clocks and ``rst_n`` keep their share of the band, so each plane's pins stay level with its builder: every
+west pin moves to 0.857 of its height above the band's floor. The records and error flags keep their distance from the
+output buffers' lanes, so every east pin moves down with the band's middle, by 85 um. The APB pins (83, with ``pclk``
+and ``presetn``) and the scan and test pins (35) share the free north and south edge east of the memory rows, from
+x = 2161.92 to 2339.52 um, in their order and at least two tracks apart. Since most of them already sat two tracks
+apart in 1.x, 73 north pins and 32 south pins keep their 1.x places and the last groups move to the die's corner
+(apb_addr[0] and its neighbours at 2330.88 to 2339.52 um). The 2.0 footprint (``flow/tsf_slice_2p0.footprint``) was
+frozen from the LEF abstract of the first placed layout, before any routing, and ``make footprint`` holds the LEF to
+it and checks the order and layers of the pins along each edge against 1.2's.
+
+The TopMetal1 straps keep their width (4 um) and pitch (75.6 um), so 31 pairs fit the narrower core. Their offset is
+derived so that 12.46 um is left beside the outer straps at both edges (``PDN_STRAP_OFFSET`` 14.46 um, the first VSS
+strap centred 14.46 um from the west core edge and each VDD strap half a pitch east of its VSS strap). The Metal5
+straps over the memories are unchanged. The same supply current (about 51 mA at 61.5 mW) now flows in 19.5% less area,
+and with the same strap pitch the followpins carry 1.24 times the current density, so the static drop is expected near
+0.07% of the supply (1.2: 0.053%), against the limit of 3%.
+
+The trunk from the clock mux to the die centre is 1157 um long against 1300 um in 1.x, and keeps four buf_16 stages
+350 um apart. Three stages 390 um apart were tried and brought the latest register 0.02 ns later, because each
+remaining stage then drives a longer span and more branches (run cts-04). The mux's OR3 now drives the first trunk
+buffer alone. In 1.x the branches of the two west memories were tapped on the trunk's first span, which lay on the
+OR3's output in the first 2.0 tree: their load slowed its edge to 0.57 ns and made every register about 0.37 ns later
+through the OR3 and the first trunk buffer (latest register 2.914 against 2.575 ns). Each clock gate's own cell now drives the first leaf of its registers, placed in its middle like
+the copies, so no gate is clocked without a load (``make clock-tree`` counts them, and release 1.2's layout has 145).
+With these, the plan expects the latest register at about 2.58 ns on estimates at the tree stage with no register clock
+path sized to the aim of 2.62 ns, and about 2.5 to 2.6 ns with extracted parasitics, with skew near 0.5 ns, which the
+memories' spread rule bounds. The first routed 2.0 layout measured 2.509 and 2.511 ns with skew 0.507 ns on the flow's
+own extraction (run route-02).
+
+The APB, scan and mux clocks get a tree call of their own. The insertion of ``pclk`` is set by the spread of the 84
+APB registers more than by the buffer sizes: they lie over 368 x 499 um in 1.1 (0.90 ns), 720 x 764 um in 1.2
+(1.12 ns) and about 950 x 770 um in 2.0, because the configuration block draws them towards the core. On the first 2.0
+placement the tree builder's own choice gave 1.10 ns at the tree stage, a tree of buf_2 to buf_8 alone 1.29 ns and a
+hand-built tree of buf_4 leaves under buf_8 and buf_16 cells 1.56 ns (run cts-04), so the builder keeps choosing the
+cells. The routed 2.0 layout has 0.96 ns.
+
+Spare cells keep their groups and bins: 100 groups over 10 x 6 bins, now 233.5 x 243.2 um each.
