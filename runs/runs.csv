@@ -44,3 +44,8 @@ release-04,2f89ff1,release 1.2 sign-off (release run),0.648,0.0,0.064,0,0,240149
 views-03,7e42036,timing models along the clock-slew axis,,,,,,,release 1.2 views read c2q up to 5.6 ps early at 0.3 ns and 9.7 ps at 0.6 ns clock slew (model check fails there); a 9-point axis reads within 1.5 ps at 0.25 and 0.5 ns; bad input fails at 0.3 and passes at 0
 signoff-12,c1073f0,release 1.2.1 (views) signed off from a fresh checkout,0.648,0.0,0.064,0,0,2401497,make signoff --record exits 0 in 4431 s: SIGNOFF PASS 28 passed; figures equal signoff-11; own checks view checks footprint and the model check at clock slews 0.125 0.25 0.5 pass (worst 1.5 ps)
 release-05,079bb5d,release 1.2.1 sign-off (release run),0.648,0.0,0.064,0,0,2401497,release run SIGNOFF PASS 30 passed in 862 s: lock record goals (power_mw 61.479) pass; the layout is 1.2 as released; extra DRC rules in signoff-12
+mutants-01,74ebc7c,unit proofs of mutants 1 23 11,,,,,,,1 and 23 equivalent on their unit; 11 equivalent with scan_en low and differs only after scan_en rises; control differs; directed scan_en run tried and left out
+place-02,f1069c1,global route (2.0 outline),0.632,0.0,0.060,0,,,65.08% at 1.6:1; least feasible density 0.529; lanes 55.0 and 56.1% against 53.8%; first pass 1 track over on 1 edge and none at the end
+cts-04,3df680b,clock tree trials (2.0 outline),,,,,,,first tree 2.914 ns with two branches on the OR3; OR3 on the trunk alone 2.575 to 2.609 ns and no cell sized; 3 trunk stages 0.02 ns later than 4; pclk 1.10 to 1.56 ns by choice of cells
+route-02,3df680b,final GDS (working build),0.499,0.0,0.029,0,0,2396885,layout b; router violations 0; insertion 2.509 ns on the flow's extraction; 0 of 2994 gates without a load; routed equivalence proved; IR 0.080% after the feed points were written again
+signoff-13,71d5f13,release 2.0 signed off from a fresh checkout,0.499,0.0,0.029,0,0,2396885,make signoff --record exits 0 in 3201 s: SIGNOFF PASS 28 passed with both goals (die 3520038 um2; 61.32 mW); insertion 2.592 skew 0.545; own checks view checks and footprint pass
