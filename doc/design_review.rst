@@ -421,3 +421,43 @@ Checked and not shown to fail:
    * - spare bins
      - The bottom and top bin rows hold only 23.4 and 24.3 um of the band, but groups follow the cell area, so
        they get few.
+
+Release 1.2 findings taken into release 2.0
+-------------------------------------------
+
+Five findings against release 1.2 were fixed at their cause in the 2.0 layout or its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - G1
+     - 145 clock gate cells of 3,079 stayed in the routed netlist clocked and with no load, only so that the routed
+       against placed equivalence could pair each copy with its gate.
+     - Each gate's own cell drives its first leaf, moved to the leaf's middle like the copies (commit 3df680b).
+       ``make clock-tree`` counts gates without a load and fails on any; on 1.2's layout it fails with 145 of 3,079.
+     - runs route-02 and signoff-13: 0 of 2,994, routed netlist proved equal to the placed one
+   * - G2
+     - Insertion met 2.7 ns by about 40 ps only after the latest clock paths were sized to an aim.
+     - The OR3 drives the trunk alone (no memory branch on its output), and the tree spans the smaller band.
+     - run cts-04 (no cell sized in any tree), run signoff-13: 2.592 ns, 108 ps inside the limit
+   * - G3
+     - ``pclk``'s insertion and the APB outputs' clock-to-output rose by about 0.25 ns, with two ``sg13g2_buf_16``
+       stages on the APB branch.
+     - The small domains get a tree call of their own. Smaller cells were tried and were slower (1.29 ns with buf_2
+       to buf_8, 1.56 ns by hand, 1.10 ns with the builder's cells), because the 84 registers lie spread over about
+       950 x 770 um, which sets the delay.
+     - run cts-04, run signoff-13: 0.93 ns mean arrival (1.2: 1.04 ns), ``apb_rdata`` clock-to-output 1.39 to 1.68 ns
+       (1.2: 1.58 to 2.14 ns)
+   * - G4
+     - Mutants 1, 23 and 11 survived with an undecided proof.
+     - Each decided on its unit: 1 and 23 equivalent, 11 equivalent while ``scan_en`` is low.
+     - run mutants-01, ``make mutant-proofs``
+   * - G5
+     - Runs signoff-11 and signoff-12 quoted a sign-off line that names a folder outside the repository.
+     - The records say in the project's words that the clone had no locked limits beside it.
+     - commit dd61cdb

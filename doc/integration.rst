@@ -12,16 +12,16 @@ enter on the west edge next to each other. Only one of them drives the core at a
 asynchronous to both. ``scan_clk`` is used only with ``test_mode`` high.
 
 The port budgets are counted from the mean arrival of ``core_clk`` at the slice's registers, not from the clock pins.
-The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.4 to 2.7 ns at the
-slow corner and about 1.1 ns at the fast corner in release 1.2, clock mux included; about 0.15 ns less in 1.1, whose
-registers sat one clock gate stage nearer the pins). The chip's clock tree should therefore deliver
+The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.0 to 2.5 ns at the
+slow corner and 0.85 to 1.05 ns at the fast corner in release 2.0, clock mux included; 2.4 to 2.7 ns and about 1.1 ns
+in 1.2). The chip's clock tree should therefore deliver
 ``clk_bx3`` and ``clk_bx2`` to the slice's pins early by that insertion, so that the slice's registers are clocked
 together with the hit senders and the segment merger.
 
 A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
-opposite directions at the two sides of the slice. The figures below are read from the func_fast models of release 1.2
-(views of run signoff-11's layout), with release 1.1's in brackets, at a load of 0.020 pF and with both slews at 0,
-before the chip's derates (func_slow differs by under 15 ps).
+opposite directions at the two sides of the slice. The figures below are read from the func_fast models of release 2.0
+(views of the layout of run signoff-13), with release 1.2's in brackets, at a load of 0.020 pF and with both slews at
+0, before the chip's derates (func_slow differs by under 15 ps).
 
 .. list-table::
    :header-rows: 1
@@ -31,33 +31,31 @@ before the chip's derates (func_slow differs by under 15 ps).
      - model figure, fast corner
      - effect of a pin edge aligned with the chip's registers
    * - ``seg_*`` clock-to-output
-     - 2.84 to 3.15 ns (2.59 to 3.28)
-     - 1.24 to 1.36 ns (1.17 to 1.34)
+     - 2.61 to 3.30 ns (2.84 to 3.15)
+     - 1.14 to 1.37 ns (1.24 to 1.36)
      - the merger's setup margin shrinks and its hold margin grows by that delay
    * - ``err_*`` clock-to-output
-     - 3.57 to 4.09 ns (3.18 to 3.77)
-     - 1.48 to 1.65 ns (1.33 to 1.53)
+     - 3.20 to 3.91 ns (3.57 to 4.09)
+     - 1.35 to 1.58 ns (1.48 to 1.65)
      - as for ``seg_*``
    * - ``hit_*`` hold
-     - 1.50 to 1.87 ns (1.50 to 2.03)
-     - 0.73 to 0.84 ns (0.76 to 0.93)
+     - 1.06 to 1.84 ns (1.50 to 1.87)
+     - 0.61 to 0.86 ns (0.73 to 0.84)
      - a hit must stay valid that long after the pin edge, against 0.2 ns of input hold from the senders, so
        hold fails by the figure less 0.2 ns
    * - ``hit_*`` setup
-     - -1.53 to -1.15 ns (-1.67 to -1.14)
-     - -0.70 to -0.58 ns (-0.78 to -0.60)
+     - -1.50 to -0.68 ns (-1.53 to -1.15)
+     - -0.72 to -0.45 ns (-0.70 to -0.58)
      - the senders gain that much setup margin
 
 A tree that is only balanced at the pins therefore needs about 1.7 ns of extra delay on the hit lines at the slow
 corner and 0.7 ns at the fast corner, so balancing the clock to the slice's registers is the better choice. The same
-holds for ``pclk`` and the APB requester, with an insertion of about 1.0 ns at the slow corner in release 1.2 (the
-mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-11) against about 0.8 ns in 1.1. The
-``apb_rdata`` clock-to-output in the models rose from 1.31 to 1.65 ns (1.1) to 1.58 to 2.14 ns (1.2) at the slow
-corner. Most of it is the tree: below the APB clock select, the tree builder drove 1.2's branch through two
-``sg13g2_buf_16`` stages where 1.1's had inverters, 0.62 ns from the select to a register's clock pin against 0.38 ns
-(``apb_rdata[0]``'s path, func_fast at the slow corner, timed on both releases' routed layouts and extracted
-parasitics). ``pclk``'s insertion stays well under the 2.7 ns limit, and its port budgets and skew pass (sign-off
-``clocks``).
+holds for ``pclk`` and the APB requester, with an insertion of about 0.93 ns at the slow corner in release 2.0 (the
+mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-13) against 1.04 ns in 1.2 and about 0.8 ns
+in 1.1. The ``apb_rdata`` clock-to-output in the models is 1.39 to 1.68 ns at the slow corner (1.2: 1.58 to 2.14 ns,
+1.1: 1.31 to 1.65 ns). The 84 APB registers lie spread between the APB pins and the configuration block, and that
+spread sets the tree's delay more than its cells do (run cts-04). ``pclk``'s insertion stays well under the 2.7 ns
+limit, and its port budgets and skew pass (sign-off ``clocks``).
 
 Mode switches
 -------------
@@ -78,8 +76,10 @@ domain that it resets, with the clock latency ignored and no hold check. The tim
 keep a plain setup arc against the clock, which is not the right check for an asynchronous reset. The chip's SDC
 should set ``set_false_path -hold`` from ``rst_n`` and ``presetn`` at the slice's pins and bound them with
 ``set_max_delay -ignore_clock_latency``. The budgets below are the bound less the slice's longest internal delay,
-recovery time included, in func_fast at the slow corner (model check of commit bf1773f). In func_slow the core's
-synchronizer has the bound of one ``clk_bx2`` period instead.
+recovery time included, in func_fast at the slow corner, timed on each release's routed layout with the sign-off's
+parasitics (release 2.0, and release 1.2 in brackets). In func_slow the core's synchronizer has the bound of one
+``clk_bx2`` period instead. The notes of releases 1.0 to 1.2 gave 1.0's figures (6.88 ns for ``rst_n`` into the
+core), which 1.2's layout did not keep: it leaves 6.15 ns.
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +92,23 @@ synchronizer has the bound of one ``clk_bx2`` period instead.
    * - ``rst_n``
      - ``clk_bx3``: core and the mux's fast side
      - 8.317 ns
-     - 1.434 ns
-     - 6.88 ns
+     - 1.730 ns (2.167)
+     - 6.59 ns (6.15)
    * - ``rst_n``
      - ``clk_bx2``: the mux's slow side
      - 12.475 ns
-     - 0.486 ns
-     - 11.99 ns
+     - 0.603 ns (0.706)
+     - 11.87 ns (11.77)
    * - ``rst_n``
      - ``pclk``
      - 20 ns
-     - 3.215 ns
-     - 16.78 ns
+     - 3.222 ns (2.605)
+     - 16.78 ns (17.40)
    * - ``presetn``
      - ``pclk``
      - 20 ns
-     - 0.414 ns
-     - 19.59 ns
+     - 0.344 ns (0.420)
+     - 19.66 ns (19.58)
 
 Settings
 --------
@@ -120,14 +120,49 @@ event is open.
 Pins and power
 --------------
 
-Hit streams, the two functional clocks and ``rst_n`` are on the west edge, y planes above x planes. Segment records
-leave on the east edge, bits 63:32 from the upper lane and 31:0 from the lower one, with ``err_flags`` beside them. APB
-and ``pclk`` are on the north edge, scan and test pins on the south edge. The block's supply pins are its TopMetal1
-straps; TopMetal2 is free for the chip's grid. Signals use Metal1 to Metal5.
+Release 2.0 has a new footprint: a die of 2363.52 x 1489.32 um (3,520,038 um2, 19.5% smaller than 1.x's 2636.64 x
+1659.42 um) with the same pins on the same edges, in the same order along each edge and on the same layers. A chip
+floorplan made for 1.x must be redone for it, so 2.0 is a new block version. Chips built with 1.x keep release 1.2.1,
+which stays buildable and signed off from its tag. The exact pin shapes are in ``flow/tsf_slice_2p0.footprint``, which
+``make footprint`` holds the LEF to. In outline, from the die's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - centres, um
+   * - ``hit_y1_*``, ``hit_y2_*``, ``hit_y3_*``
+     - west, Metal3
+     - y = 817.32 to 1245.72, y1 at the top
+   * - ``rst_n``, ``clk_bx3``, ``clk_bx2``
+     - west, Metal3
+     - y = 814.80, 815.64, 816.48
+   * - ``hit_x1_*``, ``hit_x2_*``, ``hit_x3_*``
+     - west, Metal3
+     - y = 243.60 to 674.52, x3 at the bottom
+   * - ``seg_data[63:32]``, ``seg_valid``
+     - east, Metal3
+     - y = 901.74 to 937.44, above the upper output buffer
+   * - ``seg_data[31:0]``, ``err_flags``
+     - east, Metal3
+     - y = 549.36 to 587.16, below the lower output buffer
+   * - APB, ``pclk``, ``presetn``
+     - north, Metal2
+     - x = 2161.92 to 2339.52, east of the memory row
+   * - ``scan_*``, ``test_mode``
+     - south, Metal2
+     - x = 2161.92 to 2339.52, east of the memory row
+
+The block's supply pins are its TopMetal1 straps, 4 um wide: 31 VSS straps centred at x = 28.86 + 75.6k um and 31 VDD
+straps at x = 66.66 + 75.6k um (k = 0 to 30), and short straps of the memories' grid over the channels of each memory
+row (VDD at x = 721.94 and 1442.42 um, VSS at 1449.26 um). TopMetal2 is free for the chip's grid. Signals use Metal1 to Metal5.
 
 The IR drop is judged with the supply fed only where the chip's TopMetal2 straps are expected to cross the slice's
 TopMetal1 straps: east-west straps every 100 um, VDD and VSS in turn, so each net is joined once in 200 um along each
-strap of its own. The chip's grid over the slice must be at least that dense.
+strap of its own (``make power-sources`` writes these points from the routed DEF). The chip's grid over the slice must
+be at least that dense. On that assumption the static drop is 0.080% of the supply in release 2.0 (0.053% in 1.2),
+because the same current now flows in a smaller area.
 
 The slice carries filler cells but no metal fill. Its sign-off runs the kit's main and extra DRC rules on the block's
 GDS and leaves the density rules out (the ``drc`` check's note in run signoff-10), so metal and active
@@ -136,14 +171,13 @@ density over the slice are for the chip's fill and the chip's DRC to judge.
 Power
 -----
 
-Release 1.2 draws 61.5 mW in the fast workload, against 83.3 mW for 1.0 and 1.1 (the sign-off's ``power`` check at the
-slow corner, 120.24 MHz, run signoff-11; the breakdown before and after is in run power-02), so eight slices draw about
-492 mW instead of 666 mW. The saving comes from clock gates on the configuration tables and settings, close
-control's slots, the builders' hit counts and the seed queues, which hold their values in nearly every cycle. The
-event buffers' 20.9 mW are their real accesses and stay. Function, registers and ports are release 1.1's, cycle for
-cycle. The clock tree now carries 3,079 clock gate cells (148 gates and 2,931 copies, against 13 gates and 642 copies
-in 1.1), and its insertion delay to the registers rose to about 2.65 ns at the slow corner (2.5 in 1.1), which the
-1.2 timing models carry.
+Release 2.0 draws 61.3 mW in the fast workload (the sign-off's ``power`` check at the slow corner, 120.24 MHz), against
+61.5 mW for 1.2 and 83.3 mW for 1.0 and 1.1, so eight slices draw about 491 mW. The clock network fell by 0.2 mW: the
+145 clock gate cells that 1.2 kept clocked without a load are gone, and the tree's wires are shorter. Everything else
+is 1.2's, whose saving came from clock gates on the configuration tables and settings, close control's slots, the
+builders' hit counts and the seed queues (run power-02). The event buffers' 20.9 mW are their real accesses and stay.
+The clock tree carries 2,994 clock gate cells (148 gates and 2,846 copies, 1.2: 3,079), and its insertion delay to the
+registers is about 2.5 ns at the slow corner (2.65 ns in 1.2), which the 2.0 timing models carry.
 
 Spare cells and ECOs
 --------------------
@@ -154,8 +188,9 @@ names start with ``spare_`` and each group's cells share a number (``spare_17_na
 spare flop's clock is tied low, so a metal-only fix connects a spare to the logic and, for a flop, to a leaf of the
 clock tree. The specification's floorplan section lists the mix.
 
-Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Release 1.2
-is a new layout on all layers and carries the full set of 1,550 again, in the same groups and mix. The planner and
+Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Releases 1.2
+and 2.0 are new layouts on all layers and carry the full set of 1,550 again, in the same groups and mix (in 2.0 they
+take 17,690 um2, 1.36% of the routed cell area). The planner and
 script of 1.1's metal-only ECO stay at tag v1.1: they find 1.1's nets by name and function and would need a new plan
 for any other change.
 
@@ -168,10 +203,11 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from a fresh checkout: it builds the layout, has the
 sign-off extract the parasitics, and writes the LEF, the timing models and the SDCs from the final database.
-From release 1.2 on the views are those of the new layout. Its outline, pins and memory places are release 1.1's
-(``make footprint`` compares the LEF's SIZE and PIN sections, in order, and the memories' places with 1.1's), so a
-chip floorplan made with 1.0 or 1.1 stands; the netlist, GDS, SPEF, models and SDCs are new. Release 1.2.1 keeps 1.2's
-layout and rewrites only the timing models' output tables, with a closer clock-slew axis.
+Release 1.2's outline, pins and memory places are release 1.1's, so a chip floorplan made with 1.0 or 1.1 stands
+for it. Release 1.2.1 keeps 1.2's layout and rewrites only the timing models' output tables, with a closer clock-slew
+axis. Release 2.0's views are those of its new layout in the smaller outline: every view is new, LEF included, and
+``make footprint`` compares the LEF's SIZE and PIN sections, in order, and the memories' places with the 2.0
+footprint, and the order and layers of the pins along each edge with 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +262,8 @@ The models are valid for loads from 0 to 0.100 pF and for clock slews up to 0.8 
 ``max_capacitance`` is the largest load of its tables, so the chip's timer flags a larger load instead of extrapolating.
 At the constraints' 0.020 pF the tables equal the flat timing. Between the load points they agree with it within
 0.7 ps (model check at 0.0125, 0.035 and 0.060 pF, run views-02). Between the clock slews they agree with it within
-1.5 ps (model check at 0.125, 0.25 and 0.5 ns, which ``make signoff`` runs; run signoff-12). Release 1.2's views, with
+1.5 ps in 1.2.1 and 0.6 ps in 2.0 (model check at 0.125, 0.25 and 0.5 ns, which ``make signoff`` runs; runs signoff-12
+and signoff-13). Release 1.2's views, with
 points at 0.2, 0.4 and 0.8 ns alone, read every clock-to-output up to 5.6 ps early at a clock slew of 0.3 ns and 9.7
 ps early at 0.6 ns (run views-03): a chip that uses them with clock edges slower than 0.2 ns at the slice's pins
 should take release 1.2.1's views, which differ from 1.2's in nothing else. The delays carry no derate, because the

@@ -472,7 +472,7 @@ and 2334.72 um wide (4,864 sites). Utilization comes out at 65.08%. With the 1.x
 
 The memories keep their rows, orientations and pin edges: y1, y2 and y3 against the north core edge (R0, pins facing
 south), x1, x2 and x3 against the south edge (MX, pins facing north), 40 um channels with soft blockages over their
-mouths, and 10 um halos. The rows still start at the west core edge and end at x = 2150.87 um, which leaves 198 um of
+mouths, and 10 um halos. The rows still start at the west core edge and end at x = 2151.41 um, which leaves 198 um of
 free edge east of them, north and south. The logic band runs from y = 234.89 to 1254.43 um, 1019.5 um high against
 1189.6 um in 1.x. The output buffers stay back to back at the east end of the band (x = 1646.29 to 2349.12 um), the
 upper one from y = 754.66 to 891.63 um (MX, pins north) and the lower one from 597.69 to 734.66 um (R0, pins south),
@@ -535,14 +535,16 @@ through the OR3 and the first trunk buffer (latest register 2.914 against 2.575 
 the copies, so no gate is clocked without a load (``make clock-tree`` counts them, and release 1.2's layout has 145).
 With these, the plan expects the latest register at about 2.58 ns on estimates at the tree stage with no register clock
 path sized to the aim of 2.62 ns, and about 2.5 to 2.6 ns with extracted parasitics, with skew near 0.5 ns, which the
-memories' spread rule bounds. The first routed 2.0 layout measured 2.509 and 2.511 ns with skew 0.507 ns on the flow's
-own extraction (run route-02).
+memories' spread rule bounds. The routed 2.0 layout measured 2.509 and 2.511 ns with skew 0.507 ns on the flow's own
+extraction (run route-02), and 2.592 ns in both modes with skew 0.545 ns on the sign-off's parasitics (run
+signoff-13), 108 ps inside the limit against 39 ps in 1.2.
 
 The APB, scan and mux clocks get a tree call of their own. The insertion of ``pclk`` is set by the spread of the 84
 APB registers more than by the buffer sizes: they lie over 368 x 499 um in 1.1 (0.90 ns), 720 x 764 um in 1.2
 (1.12 ns) and about 950 x 770 um in 2.0, because the configuration block draws them towards the core. On the first 2.0
 placement the tree builder's own choice gave 1.10 ns at the tree stage, a tree of buf_2 to buf_8 alone 1.29 ns and a
 hand-built tree of buf_4 leaves under buf_8 and buf_16 cells 1.56 ns (run cts-04), so the builder keeps choosing the
-cells. The routed 2.0 layout has 0.96 ns.
+cells. On the routed 2.0 layout the APB registers are clocked 0.93 ns after ``pclk`` on average (1.04 ns in 1.2,
+sign-off ``clocks``).
 
 Spare cells keep their groups and bins: 100 groups over 10 x 6 bins, now 233.5 x 243.2 um each.
