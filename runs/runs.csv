@@ -49,3 +49,4 @@ place-02,f1069c1,global route (2.0 outline),0.632,0.0,0.060,0,,,65.08% at 1.6:1;
 cts-04,3df680b,clock tree trials (2.0 outline),,,,,,,first tree 2.914 ns with two branches on the OR3; OR3 on the trunk alone 2.575 to 2.609 ns and no cell sized; 3 trunk stages 0.02 ns later than 4; pclk 1.10 to 1.56 ns by choice of cells
 route-02,3df680b,final GDS (working build),0.499,0.0,0.029,0,0,2396885,layout b; router violations 0; insertion 2.509 ns on the flow's extraction; 0 of 2994 gates without a load; routed equivalence proved; IR 0.080% after the feed points were written again
 signoff-13,71d5f13,release 2.0 signed off from a fresh checkout,0.499,0.0,0.029,0,0,2396885,make signoff --record exits 0 in 3201 s: SIGNOFF PASS 28 passed with both goals (die 3520038 um2; 61.32 mW); insertion 2.592 skew 0.545; own checks view checks and footprint pass
+release-06,7d21967,release 2.0 sign-off (release run),0.499,0.0,0.029,0,0,2396885,release run SIGNOFF PASS 30 passed in 695 s: lock record goals (die 3520038 um2; power_mw 61.317) pass; extra DRC rules in signoff-13
