@@ -15,7 +15,7 @@ back at the east end of the band), drawn by `flow/picture.tcl` from `build/flow/
 
 ## Status
 
-The current release is **2.0** (tag v2.0): release 1.2's function, programming model, netlist and power in an outline
+The current release is **2.0** (tag v2.0): release 1.2's function, programming model, synthesis and power in an outline
 19.5% smaller (3,520,038 um2 against 4,375,293 um2), with the same pins on the same edges in the same order. It is a
 new footprint, so chips take it as a new block version, and chips built with 1.x keep release 1.2.1. The 2.0 floorplan
 is derived in the specification (Floorplan, Release 2.0), its review is in the design review, and the figures of 1.2
