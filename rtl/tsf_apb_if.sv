@@ -1,7 +1,7 @@
 // APB3 completer in the pclk domain. Each transfer raises one request level towards the register block in
-// the core domain, with address, direction and data held until the acknowledge comes back; the transfer
-// then completes with the returned read data and error. While the core is in reset, or until its release
-// has reached this side, transfers complete at once with an error and never reach the core.
+// the core domain, with address, direction and data held until the next transfer raises its request; the
+// transfer then completes with the returned read data and error. While the core is in reset, or until its
+// release has reached this side, transfers complete at once with an error and never reach the core.
 module tsf_apb_if (
   input  logic        pclk,
   input  logic        presetn,
@@ -27,7 +27,8 @@ module tsf_apb_if (
   output logic [31:0] reg_wdata,
   input  logic        reg_acknowledge,
   input  logic [31:0] reg_rdata,
-  input  logic        reg_error
+  input  logic        reg_error,
+  output logic        reg_blocked
 );
 
   typedef enum logic [1:0] {
@@ -96,6 +97,8 @@ module tsf_apb_if (
     .q     (blocked)
   );
 
+  assign reg_blocked = blocked;
+
   // Resets to 1, so that after presetn no request is raised before the acknowledge of an abandoned one
   // has been seen low.
   tsf_sync #(
@@ -138,13 +141,10 @@ module tsf_apb_if (
     end
   end
 
-  // held transfer
+  // The held transfer has no reset: presetn drops the request, and the core may still take it in its next
+  // edges, so the fields must stay as they were issued.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reg_write <= 1'b0;
-      reg_address <= '0;
-      reg_wdata <= '0;
-    end else if (state == IDLE && pending && !blocked) begin
+    if (!reset && state == IDLE && pending && !blocked) begin
       reg_write <= apb_write;
       reg_address <= apb_addr[11:2];
       reg_wdata <= apb_wdata;

@@ -446,6 +446,7 @@ module tsf_close_control
     logic [11:0] deadline;
     logic [2:0] late_event;
     logic late_valid;
+    logic partner_opened;
     logic overrun;
     logic mark;
     logic trailer_completion;
@@ -460,7 +461,7 @@ module tsf_close_control
     // A completion needs a trailer or the deadline of this slot, and its pulse clears through the completing term
     // at the next edge. A slot that a full queue frees is completing too, so the discard needs no term of its own.
     assign gate_enable = reset | opening[slot] | trailer_hit[slot] | mark_hit[slot] | deadline_reached[slot]
-        | completing[slot] | slot_closing[slot] | releasing | closed_here | freed | (late_valid && late_clear)
+        | completing[slot] | slot_closing[slot] | releasing | closed_here | freed | late_clear
         | (rank != 3'd0) | completion_below[slot];
 
     tsf_clock_gate u_gate (
@@ -492,6 +493,7 @@ module tsf_close_control
         deadline <= '0;
         late_event <= '0;
         late_valid <= 1'b0;
+        partner_opened <= 1'b0;
         overrun <= 1'b0;
         mark <= 1'b0;
       end else begin
@@ -522,12 +524,19 @@ module tsf_close_control
         end
 
         // A late packet is caught until the slot half a turn ahead opens. After that the same event number
-        // belongs to the next turn of the event counter.
+        // belongs to the next turn of the event counter, so a close that comes after that opening, held back
+        // by the spacing or a backlog, leaves no mark: it would stay until the next turn and refuse it.
         if (discarded[slot] || slot_closing[slot]) begin
           late_event <= event_code;
-          late_valid <= 1'b1;
+          late_valid <= !partner_opened && !late_clear;
         end else if (late_clear) begin
           late_valid <= 1'b0;
+        end
+
+        if (state == SLOT_FREE && opening[slot]) begin
+          partner_opened <= 1'b0;
+        end else if (late_clear) begin
+          partner_opened <= 1'b1;
         end
 
         if (state == SLOT_FREE && opening[slot]) begin

@@ -1,10 +1,11 @@
 // Register map in the core domain and the core side of the APB crossing. A request from the APB side is
-// taken at one core edge, which writes or reads the register and raises the acknowledge; read data and
-// error stay in their registers until the request has gone low. The mode request follows MODE only while
-// no switch is in progress, so the clock mux always finishes one switch before it sees the next. The offset
-// tables have a clock gate for each plane and axis, the other settings share one and the read data has one.
-// Every gate opens on a taken request and in reset: its enable must come from core registers alone, because
-// the address and direction are held APB signals that a gate's latch would sample while they change.
+// taken at one core edge, which writes or reads the register and raises the acknowledge. Read data and
+// error stay in their registers until the next take, and the acknowledge until the request has gone low,
+// in reset too. The mode request follows MODE only while no switch is in progress, so the clock mux always
+// finishes one switch before it sees the next. The offset tables have a clock gate for each plane and axis,
+// the other settings share one and the read data has one. Every gate opens on a taken request, and the
+// settings' gates in reset too: an enable must come from core registers alone, because the address and
+// direction are held APB signals that a gate's latch would sample while they change.
 module tsf_config
   import tsf_pkg::*;
 (
@@ -20,6 +21,7 @@ module tsf_config
   output logic                   reg_acknowledge,
   output logic [31:0]            reg_rdata,
   output logic                   reg_error,
+  input  logic                   reg_blocked,
 
   // clock mux
   input  logic                   mode_state,
@@ -74,6 +76,8 @@ module tsf_config
 
   logic request_sync;
   logic request_stale;
+  logic blocked_sync;
+  logic blocked_seen;
   logic take;
   logic take_write;
   logic offset_hit;
@@ -93,18 +97,15 @@ module tsf_config
   logic [4:0] window_count;
   logic mode_next;
 
-  // request crossing
-  tsf_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  // Request crossing. The synchronizer runs through reset, because the acknowledge follows it there.
+  tsf_sync u_request_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (reg_request),
     .q     (request_sync)
   );
 
-  // A request that is high when the reset ends is not taken until it has gone low. The synchronizer resets
-  // to 1, so its reset value can't pass for that low.
+  // A request that is high when the reset ends is not taken until it has gone low
   always_ff @(posedge clk) begin
     if (reset) begin
       request_stale <= 1'b1;
@@ -113,7 +114,26 @@ module tsf_config
     end
   end
 
-  assign take = request_sync && !request_stale && !reg_acknowledge;
+  // The APB side learns of rst_n through a synchronizer, so it may raise a request after rst_n fell and
+  // answer it with an error later. A short reset can be over before that request arrives. After each reset
+  // we therefore take requests only once the APB side's core-in-reset flag has been seen high and low again,
+  // by which time it has withdrawn any such request.
+  tsf_sync u_blocked_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (reg_blocked),
+    .q     (blocked_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      blocked_seen <= 1'b0;
+    end else if (blocked_sync) begin
+      blocked_seen <= 1'b1;
+    end
+  end
+
+  assign take = !reset && request_sync && !request_stale && !reg_acknowledge && blocked_seen && !blocked_sync;
   assign take_write = take && reg_write;
 
   // address decode
@@ -154,12 +174,10 @@ module tsf_config
     end
   end
 
-  // acknowledge and error
+  // Acknowledge, error and read data have no reset: a reset that falls while the acknowledge crosses must
+  // not change what the APB side is about to take.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reg_acknowledge <= 1'b0;
-      reg_error <= 1'b0;
-    end else if (take) begin
+    if (take) begin
       reg_acknowledge <= 1'b1;
       reg_error <= !mapped;
     end else if (!request_sync) begin
@@ -168,7 +186,7 @@ module tsf_config
   end
 
   // held read data
-  assign read_gate_enable = take | reset;
+  assign read_gate_enable = take;
 
   tsf_clock_gate u_read_gate (
     .clk         (clk),
@@ -178,9 +196,7 @@ module tsf_config
   );
 
   always_ff @(posedge read_clk) begin
-    if (reset) begin
-      reg_rdata <= '0;
-    end else if (take) begin
+    if (take) begin
       reg_rdata <= (reg_write || !mapped) ? '0 : read_value;
     end
   end

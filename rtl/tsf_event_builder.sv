@@ -66,6 +66,7 @@ module tsf_event_builder
 
   logic packet_open;
   logic packet_dropping;
+  logic packet_in_window;
   logic [7:0] packet_event;
   logic [4:0] packet_count;
   logic [4:0] slot_count [SLOTS];
@@ -133,9 +134,12 @@ module tsf_event_builder
     trailer_end = 1'b0;
     decode_flags = '0;
 
-    // A rejected header drops its whole packet, so its hits and trailer are taken without flags.
+    // A rejected header drops its whole packet, so its hits and trailer are taken without flags. Inside an
+    // accepted packet a header is an error and the packet goes on. A packet that was open in a mode switch
+    // window may have lost its trailer in the clock stop, so there a header of another event ends it, as it
+    // ends a dropped packet, and is checked as a new header: the plane's next packet is not swallowed.
     if (is_header) begin
-      if (packet_open) begin
+      if (packet_taking && (!packet_in_window || word_event == packet_event)) begin
         decode_flags[FLAG_PROTOCOL] = 1'b1;
       end else if (index_mismatch) begin
         decode_flags[FLAG_PROTOCOL] = 1'b1;
@@ -187,14 +191,19 @@ module tsf_event_builder
     if (reset) begin
       packet_open <= 1'b0;
       packet_dropping <= 1'b0;
+      packet_in_window <= 1'b0;
       packet_event <= '0;
       packet_count <= '0;
     end else if (header_accept || header_reject) begin
       packet_open <= 1'b1;
       packet_dropping <= header_reject;
+      packet_in_window <= switch_window;
       packet_event <= word_event;
       packet_count <= '0;
     end else begin
+      if (switch_window && packet_open) begin
+        packet_in_window <= 1'b1;
+      end
       if (trailer_end) begin
         packet_open <= 1'b0;
       end
@@ -225,7 +234,7 @@ module tsf_event_builder
       trailer_valid <= trailer_accept;
       trailer_slot <= packet_slot;
       mark_valid <= switch_window && (packet_taking || header_accept);
-      mark_slot <= packet_taking ? packet_slot : word_event[7:3];
+      mark_slot <= header_accept ? word_event[7:3] : packet_slot;
     end
   end
 

@@ -65,6 +65,7 @@ module tsf_slice
   logic reg_acknowledge;
   logic [31:0] reg_rdata;
   logic reg_error;
+  logic reg_blocked;
 
   logic [2:0] slice_index;
   logic [8:0] timeout;
@@ -209,7 +210,8 @@ module tsf_slice
     .reg_wdata       (reg_wdata),
     .reg_acknowledge (reg_acknowledge),
     .reg_rdata       (reg_rdata),
-    .reg_error       (reg_error)
+    .reg_error       (reg_error),
+    .reg_blocked     (reg_blocked)
   );
 
   tsf_config u_config (
@@ -223,6 +225,7 @@ module tsf_slice
     .reg_acknowledge (reg_acknowledge),
     .reg_rdata       (reg_rdata),
     .reg_error       (reg_error),
+    .reg_blocked     (reg_blocked),
     .mode_state      (mode_state),
     .mode_request    (mode_request),
     .mode_slow       (mode_slow),

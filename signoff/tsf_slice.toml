@@ -72,7 +72,7 @@ reason = "request level from the pclk side"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb/reg_write", "u_apb/reg_address", "u_apb/reg_wdata"]
-reason = "direction, address and data are held from before the request rises until the acknowledge has come back, and the core reads them only in the cycle that the synchronized request selects"
+reason = "direction, address and data are loaded at the edge that raises the request and then held, presetn included, until the next transfer raises its request after the acknowledge has come back and gone; the core reads them only in the cycle that the synchronized request selects"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,7 +83,13 @@ reason = "acknowledge level from the core side"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config/reg_rdata", "u_config/reg_error"]
-reason = "read data and error are held while the acknowledge is high, and the APB side takes them only in the cycle that the synchronized acknowledge selects"
+reason = "read data and error change only when the core takes a request, which it does only while the acknowledge is low, and they have no reset; the APB side takes them only in the cycle that the synchronized acknowledge selects"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/u_blocked_sync/stage_last"]
+to = ["u_config/u_blocked_sync/stage_first"]
+reason = "the APB side's synchronized core-in-reset flag, which the core must see rise and fall after each reset before it takes a request"
 
 [[crossing]]
 scheme = "synchroniser"
