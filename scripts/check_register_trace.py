@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Every run of the top-level testbench on a reference revision's RTL and on the RTL under test, with the design's
-signals dumped: each signal that both have holds the same value after every time step, gated clocks aside."""
+"""Every run of the top-level testbench on a reference revision's RTL, with the later function changes patched in,
+and on the RTL under test, with the design's signals dumped: each signal that both have holds the same value after
+every time step, gated clocks aside."""
 
 import argparse
 import json
@@ -17,6 +18,7 @@ from check_run import ROOT, CheckError, design, existing, kit_models, patched_co
 
 NAME = "register-trace"
 REFERENCE = "f3997b7"
+REFERENCE_PATCH = ROOT / "tests" / "cases" / "register-trace" / "release_2p1_mends.patch"
 TIME_LIMIT_S = 300
 FOUND_SHARE = 0.9
 DUT = "dut"
@@ -32,8 +34,8 @@ def git(*words):
     return result.stdout
 
 
-def reference_rtl(revision, folder):
-    """The RTL files that design.json lists at a revision, written out of git into folder."""
+def reference_rtl(revision, folder, patch=None):
+    """The RTL files that design.json lists at a revision, written out of git into folder, with a patch applied."""
     try:
         commit = git("rev-parse", "--verify", f"{revision}^{{commit}}").decode().strip()
     except CheckError:
@@ -46,6 +48,12 @@ def reference_rtl(revision, folder):
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_bytes(git("show", f"{commit}:{name}"))
         paths.append(path)
+    if patch:
+        if not patch.is_file():
+            raise CheckError(f"no reference patch {patch}")
+        result = subprocess.run(["patch", "-p1", "-s", "-i", str(patch)], cwd=folder, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise CheckError(f"{patch} does not apply to {revision}: {result.stdout.strip()} {result.stderr.strip()}")
     return commit, paths
 
 
@@ -250,6 +258,8 @@ def compare_dumps(name, reference_dump, design_dump, scope, reference_gates, des
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", default=REFERENCE, help="git revision whose RTL is the reference")
+    parser.add_argument("--reference-patch", default=str(REFERENCE_PATCH),
+                        help="a change applied to the reference RTL; an empty value applies none")
     parser.add_argument("--patch", help="a change to the RTL under test, applied to copies of the files that it names")
     parser.add_argument("--seed", type=int, default=1, help="random seed of every run")
     parser.add_argument("--threads", type=int, default=4, help="comparisons side by side")
@@ -260,7 +270,8 @@ def main():
         stale.unlink()
     failed = []
     try:
-        commit, reference_files = reference_rtl(arguments.reference, work / "reference-rtl")
+        reference_patch = Path(arguments.reference_patch).resolve() if arguments.reference_patch else None
+        commit, reference_files = reference_rtl(arguments.reference, work / "reference-rtl", reference_patch)
         replacements = patched_copies(Path(arguments.patch).resolve(), work / "patched") if arguments.patch else []
         design_files = rtl_files(replacements)
         bench = design()["bench"]
@@ -314,9 +325,12 @@ def main():
     found = min(result["found"] / result["reference_signals"] for result in compared)
     changes = sum(result["changes"] for result in compared)
     source = f"RTL with {os.path.relpath(os.path.abspath(arguments.patch), ROOT)}" if arguments.patch else "RTL"
+    reference = commit[:7]
+    if reference_patch:
+        reference += f" with {os.path.relpath(reference_patch, ROOT)}"
     figure = (f"{len(compared)} runs, {signals} signals and {changes} value changes compared, "
               f"{len(compared) - len(set(failed))} of {len(compared)} runs pass; {found:.1%} of the reference's "
-              f"signals found, {len(gated)} gated clock nets left out ({source} against {commit[:7]})")
+              f"signals found, {len(gated)} gated clock nets left out ({source} against {reference})")
     return report(NAME, not failed, figure)
 
 
