@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Twenty mode switches on a netlist: core_clk phases and the latency of the first event after each window."""
+"""Twenty mode switches on a netlist, hits sent on clk_bx3 and clk_bx2: core_clk phases, and the events that close
+after each window."""
 
 import argparse
 import os
@@ -39,23 +40,26 @@ def main():
         errors = number(found, "errors")
         switches = number(found, "switches")
         shortest = min(number(found, "shortest_high_ps"), number(found, "shortest_low_ps"))
-        events = number(found, "events")
-        at_latency = number(found, "events_at_latency")
-        latency_low = number(found, "first_after_window_latency", 0)
-        latency_high = number(found, "first_after_window_latency", 1)
+        judged = number(found, "events_judged")
+        clean = number(found, "events_judged", 1)
+        in_window = number(found, "events_judged", 2)
+        first_after = number(found, "first_after_window")
+        flag7 = number(found, "flag7_checked")
+        lost = number(found, "words_lost_in_stops")
+        trailers = number(found, "words_lost_in_stops", 1)
     except CheckError as error:
         return report_error(NAME, error)
 
     passed = (errors == 0 and "MODE SWITCH PASS" in output and switches == SWITCHES and shortest >= SHORTEST_PHASE_PS
-              and latency_low == LATENCY and latency_high == LATENCY and at_latency == events and events > 0)
-    latency = f"{latency_low}" if latency_low == latency_high else f"{latency_low} to {latency_high}"
+              and first_after == SWITCHES and judged > 0 and trailers > 0)
     if arguments.rtl:
         source = " ".join(["RTL"] + [f"with {os.path.relpath(path, ROOT)}" for path in arguments.design])
     else:
         source = os.path.relpath(os.path.abspath(arguments.design[0]), ROOT)
     figure = (f"shortest core_clk phase {shortest / 1000:.3f} ns (at least {SHORTEST_PHASE_PS / 1000:.3f}) over "
-              f"{switches} switches, first event after each window at {latency} cycles, {at_latency} of {events} "
-              f"events at {LATENCY}, {errors} errors ({source})")
+              f"{switches} switches, first event after the window at C + {LATENCY} in {first_after} of {switches}, "
+              f"{judged} events judged ({clean} with no word in a window, {in_window} open in one, flag 7 seen on "
+              f"{flag7}), {lost} words lost in the clock stops ({trailers} trailers), {errors} errors ({source})")
     return report(NAME, passed, figure)
 
 
