@@ -238,15 +238,16 @@ module tsf_slice_extra_tb;
     last_edge = next_turn + 200 + LATENCY + 40;
   endtask
 
-  // Plane x3 sends no trailer for event 0x08, and its packet is still open, accepted and live when the header of
-  // 0x10 comes. That header must end the packet without a flag and without marking x3 done for 0x08, and is then
-  // taken as a header of its own, so 0x10 completes at its sixth trailer and 0x08 by its timeout. On x2 a header for
-  // another slice is dropped with flag 7 and left open until the header of 0x10 ends it likewise. On y1 a second
-  // header of 0x10 inside its own packet is refused with flag 7, and the packet goes on.
+  // Outside a mode switch window x3 sends no trailer for 0x08, so its header of 0x10 meets an accepted packet and is
+  // dropped with flag 7. The 0x10 hit is then checked against 0x08 (flag 0), and the 0x10 trailer ends the 0x08 packet
+  // with flag 7 and marks x3 done, so 0x08 completes at that trailer and 0x10 by its timeout without x3. On x2 a header
+  // for another slice is dropped with flag 7, and the header of 0x10 ends that packet without a flag and is taken. On
+  // y1 a second header of 0x10 inside its own packet is dropped with flag 7, and the packet goes on.
   task automatic setup_missing_trailer();
     logic [7:0] first;
     logic [7:0] second;
     logic [7:0] columns [$];
+    int first_close;
     int second_close;
     first = {5'd1, 3'd0};
     second = {5'd2, 3'd0};
@@ -254,9 +255,8 @@ module tsf_slice_extra_tb;
     columns.push_back(8'd50);
     for (int plane = 0; plane < PLANES; plane++)
       put_packet(plane, 2, first, columns, 4'd4, plane != 5);
-    expect_record(2 + 200 + LATENCY, record(first, 12'd50, 12'd4, 3'b111, 1'b1));
-    expect_flags(2 + 200 + LATENCY, 8'h08);
 
+    // x2: header of slice 3
     put_word(6, 4, header({5'd3, 3'd3}));
     expect_flags(6 + 4, 8'h80);
 
@@ -267,10 +267,21 @@ module tsf_slice_extra_tb;
     put_word(11, 0, header(second));
     put_word(12, 0, hit(second, 8'd90, 4'd6));
     put_word(13, 0, trailer(second));
+
+    // x3: header, hit and trailer of 0x10 in the open 0x08 packet
+    expect_flags(10 + 4, 8'h80);
+    expect_flags(11 + 4, 8'h01);
+    expect_flags(12 + 4, 8'h80);
+
+    // y1: second header
     expect_flags(11 + 4, 8'h80);
-    second_close = 13;
-    expect_record(second_close + LATENCY, record(second, 12'd90, 12'd6, 3'b111, 1'b1));
-    last_edge = 2 + 200 + LATENCY + 40;
+
+    first_close = 12;
+    expect_record(first_close + LATENCY, record(first, 12'd50, 12'd4, 3'b111, 1'b1));
+    second_close = 10 + 200;
+    expect_record(second_close + LATENCY, record(second, 12'd90, 12'd6, 3'b011, 1'b1));
+    expect_flags(second_close + LATENCY, 8'h08);
+    last_edge = second_close + LATENCY + 40;
   endtask
 
   // Slow mode, TIMEOUT 255 and x3 silent, so every event closes by its timeout at W + 255, exactly when the header of
