@@ -67,6 +67,7 @@ module tsf_event_builder
   logic packet_open;
   logic packet_dropping;
   logic packet_in_window;
+  logic packet_cut;
   logic [7:0] packet_event;
   logic [4:0] packet_count;
   logic [4:0] slot_count [SLOTS];
@@ -109,6 +110,9 @@ module tsf_event_builder
   assign packet_slot = packet_event[7:3];
   assign packet_taking = packet_open && !packet_dropping;
 
+  // The close of the packet's event shows here one edge before the packet state follows it
+  assign packet_cut = packet_dropping || (closed_valid && closed_slot == packet_slot) || freed_slots[packet_slot];
+
   // A header asks for its own slot, every other word for the slot of the open packet.
   assign lookup_slot = word[31:30] == WORD_HEADER ? word_event[7:3] : packet_slot;
 
@@ -139,7 +143,7 @@ module tsf_event_builder
     // window may have lost its trailer in the clock stop, so there a header of another event ends it, as it
     // ends a dropped packet, and is checked as a new header: the plane's next packet is not swallowed.
     if (is_header) begin
-      if (packet_taking && (!packet_in_window || word_event == packet_event)) begin
+      if (packet_open && !packet_cut && (!packet_in_window || word_event == packet_event)) begin
         decode_flags[FLAG_PROTOCOL] = 1'b1;
       end else if (index_mismatch) begin
         decode_flags[FLAG_PROTOCOL] = 1'b1;
