@@ -461,3 +461,50 @@ Five findings against release 1.2 were fixed at their cause in the 2.0 layout or
      - Runs signoff-11 and signoff-12 quoted a sign-off line that names a folder outside the repository.
      - The records say in the project's words that the clone had no locked limits beside it.
      - commit dd61cdb
+
+Release 2.0 defects mended in release 2.1
+-----------------------------------------
+
+Five defects of the RTL as tagged v2.0 were mended at their cause in release 2.1, in one new layout on 2.0's
+footprint. Each has a directed run of the extra testbench that fails on 2.0 and passes on 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 32 28
+
+   * - id
+     - defect
+     - fix
+     - covered by
+   * - D1
+     - A trailer lost in a mode switch's clock stop left the plane inside the old packet, and every header was
+       refused there, so the plane's next packet was swallowed: its hits were checked against the old event and its
+       trailer completed the old event.
+     - A header ends a dropped packet (refused or cut off by its close), and an accepted packet that was open in a
+       switch window when the header is of another event, and is then checked as a new header. Outside a window an
+       accepted packet keeps the 1.1 vectors' rule (flag 7, the packet goes on).
+     - runs ``switch_lost_trailer``, ``switch_lost_trailer_open``, ``missing_trailer``; ``make mode-switch`` with
+       words lost in the stops
+   * - D2
+     - A close that took effect at or after its partner slot's opening set the last-closed mark after its clear.
+       The mark then refused the slot's next turn, and the refusals spread to every slot until a reset.
+     - Each slot notes whether its partner has opened since it opened. Such a close leaves no mark.
+     - runs ``late_mark_slow`` (``TIMEOUT`` 255, slow mode), ``late_mark_backlog`` (fast mode, closes held back by
+       the spacing), ``taken_slot``
+   * - D3
+     - The APB side saw ``rst_n`` only through its synchronizer, so it could raise a request after the fall and
+       answer it with ``apb_slverr`` later, while a core whose short reset was already over took it.
+     - After each reset the core takes no request until the APB side's core-in-reset flag has risen and fallen.
+     - run ``reset_cut_write`` (294 writes cut by pulses of 0.5 to 60 ns)
+   * - D4
+     - The core cleared the acknowledge and the read data at the first edge of its reset, while the APB side could
+       still complete on the synchronized acknowledge: a read returned 0, and in silicon the data could change as
+       it was sampled.
+     - The acknowledge, error and read data have no reset and follow the handshake, and the request synchronizer
+       runs through reset.
+     - run ``reset_cut_read`` (``rst_n`` falling every 0.5 ns through a read)
+   * - D5
+     - ``presetn`` cleared the held address, data and direction at the edge that dropped the request, which the core
+       could still take for two edges.
+     - The held fields have no reset and change only when the next request is raised.
+     - run ``apb_reset_cut_write`` (every take checked against the issued fields)

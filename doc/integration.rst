@@ -61,15 +61,18 @@ Mode switches
 -------------
 
 A mode switch is a write of ``MODE`` while hits flow. The senders must move to the new clock inside the switch window,
-which ``STATUS[1]`` shows open. Events with a packet open in the window carry the protocol error flag, and the first
-event that closes after it is exact. A core reset returns the slice to fast mode.
+which ``STATUS[1]`` shows open. Words offered while ``core_clk`` is stopped are lost, trailers included. Events with
+a packet open in the window carry the protocol error flag, a plane that lost a trailer starts its next packet at its
+next header, and the first event that closes after the window is exact. A core reset returns the slice to fast mode.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted at any time and independently. The core needs at least two ``core_clk``
-edges after ``rst_n`` rises before it takes hits, and the APB side a few ``pclk`` cycles after that before register
-transfers complete without error.
+``rst_n`` and ``presetn`` may be asserted at any time and independently. Senders must hold their words until the
+seventh ``clk_bx3`` edge after ``rst_n`` rises (the third after a reset taken in fast mode or one of at least 36 ns),
+and the APB side needs a few ``pclk`` cycles after that before register transfers complete without error. A transfer
+cut by either reset is done as issued or not at all, and after a write answered with ``apb_slverr`` around an
+``rst_n`` pulse, however short, every register holds its reset value.
 
 Both resets are released through synchronizers, so the slice's own constraints bound each only by one period of the
 domain that it resets, with the clock latency ignored and no hold check. The timing models leave these bounds out and
@@ -114,7 +117,7 @@ Settings
 --------
 
 ``TIMEOUT`` must stay below 256 cycles, so that no event still holds its slot when its event number comes round again
-32 events later. Window, seed-region and offset registers are read while events are processed: change them while no
+32 events later. Every value below 256 is usable in both modes, close backlogs included. Window, seed-region and offset registers are read while events are processed: change them while no
 event is open.
 
 Pins and power

@@ -127,22 +127,35 @@ whole packet (the header, its hits and its trailer are discarded and nothing is 
 4. This plane has already sent its trailer for this event: protocol error.
 
 Because the slot is event[7:3] and event[2:0] is fixed, each slot only ever sees one event number, which comes back
-every 32 events of this slice. The last-closed mark of slot s is therefore cleared two edges after a header opens slot
-s XOR 16, half a turn ahead (a close of slot s at that edge sets it again), and a late packet is recognised for about 16 event periods after its event closed. For the same
-reason a slot overrun by an event 256 numbers later can't be told from a late or extra packet; rule 2 catches only a
-header of another number, which follows a change of ``SLICE``. ``TIMEOUT`` must stay below 256 cycles (half a turn in
-slow mode) so that no event holds its slot when its number comes round again.
+every 32 events of this slice. The last-closed mark of slot s therefore lasts only until slot s XOR 16, half a turn
+ahead, opens. It is set when the event closes or is discarded (at C + 3, or T + 3 for a discard), unless a header at an
+edge up to C + 1 (T + 1) has opened slot s XOR 16 since slot s opened. A header opening slot s XOR 16 at edge W clears
+it, and headers from edge W + 2 on no longer see it. A late packet is thus recognised for about 16 event periods after
+its event closed, and a close held back by the spacing or a backlog past the partner's opening leaves no mark. For the
+same reason a slot overrun by an event 256 numbers later can't be told from a late or extra packet; rule 2 catches only
+a header of another number, which follows a change of ``SLICE``. ``TIMEOUT`` must stay below 256 cycles (half a turn in
+slow mode) so that no event holds its slot when its number comes round again. Every value below 256 is usable in both
+modes.
 
-A dropped packet's hits and trailer are dropped without further flags, and its trailer ends it.
+A dropped packet's hits and trailer are dropped without further flags, and its trailer or the plane's next header ends
+it.
 
-Otherwise the packet is accepted. The first accepted header of an event opens the slot, and its edge starts the event's
-timeout. Each hit of an accepted packet is stored when its time tag equals the header's event bits 5:0 and fewer than 16
-hits of this plane are stored for the event; a hit with another tag is dropped with a time tag mismatch (flag 0) whether
-or not 16 hits are stored, and a hit with the right tag beyond the sixteenth is dropped with a hit overflow (flag 1). The trailer ends the packet and marks the plane done for
-the event. A trailer whose event number differs from the header's raises a protocol error and still ends the packet.
+Otherwise the packet is accepted. The first accepted header of an event opens the slot, and its edge starts the
+event's timeout. Each hit of an accepted packet is stored when its time tag equals the header's event bits 5:0 and
+fewer than 16 hits of this plane are stored for the event; a hit with another tag is dropped with a time tag mismatch
+(flag 0) whether or not 16 hits are stored, and a hit with the right tag beyond the sixteenth is dropped with a hit
+overflow (flag 1). The trailer ends the packet and marks the plane done for the event. A trailer whose event number
+differs from the header's raises a protocol error, still ends the packet and marks the plane done for the header's
+event.
 
 Out of sequence, each of these raises a protocol error and is dropped: a hit or trailer while the plane is idle, a header
-while a packet is open (the open packet goes on), and a reserved word anywhere.
+while an accepted packet is open (the open packet goes on), and a reserved word anywhere.
+
+Two kinds of open packet end at a header instead, without a flag and without marking the plane done: a dropped packet
+(refused at its header, or cut off by its event's close), and an accepted packet that was open at an edge of a mode
+switch window when the header carries another event number, since its trailer may have been lost in the clock stop.
+The header is then checked as the first word of a new packet. An event whose packet ended this way lacks that plane's
+trailer, so it completes by its timeout.
 
 If the event is closed while a plane's packet for it is still open, that plane drops the rest of the packet, trailer
 included, without storing anything or marking the plane done, and the event carries a slot overrun flag (flag 2) with its
@@ -216,7 +229,7 @@ Each event is processed as the specification describes (sections Clusterer, Mapp
    y = ``OFFSET_Y[plane][chip row]`` + pixel row, in 12 bits, wrapping modulo 4096.
 3. y1 clusters inside a seed region become seeds, in arrival order, at most 16. A seed region is the inner box
    (``SEED_INNER_X`` and ``SEED_INNER_Y``, bounds included) or everything outside the outer box (``SEED_OUTER_X`` and
-   ``SEED_OUTER_Y``).
+   ``SEED_OUTER_Y``, bounds belong to the box, so a point on them is a seed only if it lies in the inner box).
 4. The first ARRAY_DEPTH clusters of y2, y3, x1, x2 and x3 are loaded into the comparator arrays (ARRAY_DEPTH is 8).
    Any further cluster of those planes is dropped and the event carries the array overflow flag (flag 4).
 5. The search takes seeds in order. For each seed it marks every y2 entry with |x2 - xs| <= ``WIN_PAIR.x`` and
@@ -403,9 +416,11 @@ APB timing
 The slice is an APB3 completer. A transfer's setup phase is the ``pclk`` cycle with ``apb_sel`` high and ``apb_enable``
 low; its access phase follows with both high, and lasts until ``apb_ready`` is high. ``apb_rdata`` and ``apb_slverr`` are
 valid in that last cycle only, and ``apb_rdata`` is 0 at other times. A register access waits while the request crosses
-to the core and the acknowledge comes back, between 4 and 9 ``pclk`` cycles in the access phase, by the phase of the two clocks (the longest for the
-first transfer after ``presetn``). Software must not change
-the address or data during the access phase, as APB requires.
+to the core and the acknowledge comes back, between 4 and 9 ``pclk`` cycles in the access phase, by the phase of the
+two clocks (the longest for the first transfer after ``presetn``). When ``presetn`` cuts a ``MODE`` write that the core
+has taken, the first transfer after the release waits until the core drops the abandoned acknowledge on the new clock,
+at most 72.8 ns after the request fell (the longest clock stop, 47.8 ns from fast to slow, and two ``clk_bx2`` cycles),
+which allows up to 10 cycles. Software must not change the address or data during the access phase, as APB requires.
 
 A write takes effect at one ``core_clk`` edge, the edge at which the core takes the request. Settings read during
 processing (``SLICE``, ``TIMEOUT``, windows, seed regions, offsets, ``ERR_MASK``) are used as they stand at each cycle,
@@ -421,32 +436,43 @@ Mode switch
 
 A write to ``MODE`` that changes the request opens the switch window at the edge at which the core takes the write, and
 ``STATUS[1]`` reads 1. The clock mux then stops ``core_clk`` low, waits until the old source is off, and starts the new
-one; ``core_clk`` never has a high or low phase shorter than half the fast period (4.158 ns). ``STATUS[0]`` follows the
-clock in use. The window closes 16 ``core_clk`` cycles after the core sees the new clock in use.
+one; ``core_clk`` never has a high or low phase shorter than half the fast period (4.158 ns). Counting the new clock's
+``core_clk`` edges from 1, ``STATUS[0]`` and the mode given to a closing event change at edge 2 (an event whose close
+edge C is edge 2 or later takes the new mode), and edge 17 is the last edge of the window: ``STATUS[1]`` reads 0 from
+edge 18 on, and a header at edge 18 no longer counts as in the window.
 
 The hit senders move to the new clock on their own schedule, which must lie inside the window. Words offered while
 ``core_clk`` is stopped are not sampled. Every event that has a packet open at any edge of the window, or accepts a
 header in it, up to edge C + 2, carries the protocol error flag (flag 7) with its results, because words may have been lost or sampled
-twice. An accepted packet counts as open from its header's edge through its trailer's edge; a rejected packet marks
-nothing. Nothing else changes: no reset is needed, and the first event that closes after the window leaves at exactly
-C + 72 with correct records.
+twice. An accepted packet counts as open from its header's edge through its trailer's edge, or through the edge before
+the header that ends it; a rejected packet marks nothing. A plane whose trailer was lost in the stop starts its next
+packet at its next header (Packet rules), so the loss stays with the old event. Nothing else changes: no reset is
+needed, and the first event that closes after the window leaves at exactly C + 72 with correct records.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain: the event builders, close control, readout, clusterers, mappers, search engine,
 output buffer control and every register of the register map, which returns the slice to fast mode. Its assertion acts at
-once (asynchronously); its release is synchronized to ``core_clk``. With rst_n released between edges e0 and e1, words
-at e1 and e2 are ignored and words from e3 on are taken. Outputs ``seg_valid`` and ``err_flags`` are 0 during the reset.
-Records of events closed before the reset are lost, and the memories keep stale contents that the reset makes
-unreachable.
+once (asynchronously); its release is synchronized to ``core_clk``, which skips the first two ``core_clk`` edges after
+the rise. Hit words are taken from the third ``clk_bx3`` edge after ``rst_n`` rises when the reset was taken in fast mode
+or lasted at least 36 ns, and from the seventh at the latest in every case, because a reset taken in slow mode or in a
+switch brings the clock mux back to ``clk_bx3`` through its interlock. Senders hold their words until then. Outputs
+``seg_valid`` and ``err_flags`` are 0 from the first ``core_clk`` edge after ``rst_n`` falls (in slow mode the next
+``clk_bx2`` edge) and keep the last edge's values until then. Records of events closed before the reset are lost, and
+the memories keep stale contents that the reset makes unreachable.
 
 While the core is in reset, and until its release has reached the APB side through two synchronizers (a few ``pclk``
 cycles after the core's own release), every APB transfer completes in its first access cycle with ``apb_slverr`` high,
-does nothing and reads 0. A transfer already waiting for the core when ``rst_n``
-falls completes the same way, with ``apb_slverr``. The core ignores a request that was raised before its reset ended,
-until the request has gone away. The first transfer whose setup phase follows the release on the APB side completes
-normally; one that starts before it may still end with ``apb_slverr``.
+does nothing and reads 0. A transfer whose setup phase starts within three ``pclk`` edges after ``presetn`` is released
+while ``rst_n`` is low ends the same way after up to 4 access cycles, because the APB side learns the core's state only
+then. A transfer that the core has not taken when ``rst_n`` falls ends with ``apb_slverr`` and does nothing, however
+short the reset: after each reset the core takes no request until the APB side has seen that reset. A transfer that the
+core took before ``rst_n`` fell has had its effect. It completes normally if its acknowledge reaches the APB side before
+the reset does (it can, up to three ``pclk`` edges after the fall), a read then returning the value that the core read,
+and otherwise with ``apb_slverr`` and 0. The reset then returns the registers to their reset values. The first
+transfer whose setup phase follows the release on the APB side completes normally; one that starts before it may
+still end with ``apb_slverr``.
 
 A reset taken during a mode switch, while ``core_clk`` is stopped, acts as any other ``rst_n``: the clock mux returns to
 the fast clock, and the core's synchronous reset takes effect on its first edges.
@@ -454,8 +480,9 @@ the fast clock, and the core's synchronous reset takes effect on its first edges
 ``presetn`` resets the APB side alone: ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0 from the first ``pclk``
 edge after it falls until it is released, an open
 transfer is abandoned, and no transfer is taken. The core keeps running on the same clock with the same settings, since
-the mode request and all settings live in the core domain. A register write whose request had already reached the core
-takes effect; one whose request had not is lost. The first transfer after ``presetn`` is released completes normally.
+the mode request and all settings live in the core domain. The core takes a transfer that ``presetn`` cuts as it was
+issued or not at all: a register write whose request had already reached the core takes effect, and one whose request
+had not is lost. The first transfer after ``presetn`` is released completes normally.
 
 Ordering at shared resources
 ----------------------------

@@ -75,7 +75,8 @@ counts of 5 bits) and cleared when the slot is freed. The builder asks close con
 during decode; close control answers from its slot table for all six planes at once.
 
 Close control holds, per slot, the state (free, open, complete, closed), the event number, six trailer flags, the edge of
-the first header, and per slot the last closed event with a valid bit. A free-running 10-bit cycle counter, ``now``,
+the first header, the last closed event with a valid bit, and whether the slot half a turn ahead has opened since this
+slot opened, which decides whether a close sets the valid bit. A free-running 10-bit cycle counter, ``now``,
 is kept here and shared with the back end for time stamps. The close queue has eight entries. Events enter it at
 completion and leave it when the readout takes them. The close spacing keeps the next close at least 24 or 16 cycles
 after the previous one, by the mode of the previous event's tag.
@@ -85,7 +86,8 @@ the port edge C, because a port word reaches the slot table two edges after it i
 slot as free once the readout has finished the slot, from internal edge G + R + 1 on (see Core schedule).
 
 During a mode switch window every slot with an open packet, and every slot that accepts a header, is marked, and the mark
-is carried in the event's tag as a protocol error.
+is carried in the event's tag as a protocol error. Each builder also notes that its open packet was open in a window,
+because only there may a header of another event end an accepted packet.
 
 Core schedule
 -------------
@@ -275,8 +277,9 @@ with the slow side's enable, itself synchronized into ``clk_bx3``; the slow gate
 ``scan_clk`` through its own gate, enabled by ``test_mode``, which also holds both source enables off, so there is no
 separate test mux. The gate cells hold their output low while disabled, so ``core_clk`` rests low during a switch.
 
-The mode in use (the slow gate's enable) is synchronized back into ``core_clk`` for ``STATUS`` and the event tags, and the
-switch window closes 16 cycles after it changes. The mux flops reset with ``rst_n`` to fast mode. They are not scanned.
+The mode in use (the slow gate's enable) is synchronized back into ``core_clk`` for ``STATUS`` and the event tags. It
+changes at the second edge of the new clock, and the switch window's last edge is the seventeenth. The mux flops reset
+with ``rst_n`` to fast mode. They are not scanned.
 
 The tree is built once: a trunk of large buffers on Metal5 with double spacing from the mux to the centre of the die, then
 a balanced tree of fanout 8 at most (the Liberty limit), whose top levels also use the double-spaced rule. Insertion
@@ -310,14 +313,27 @@ Resets
 
 ``rst_n`` is synchronized by ``tsf_reset_sync`` into ``core_clk`` (and, inside the clock mux, into each source's
 domain): asserted at once, released after two edges. Every other core flop resets synchronously from the synchronized
-reset, so scan shift is never disturbed by a reset flop. ``presetn`` is synchronized into the ``pclk`` domain likewise.
+reset, so scan shift is never disturbed by a reset flop, except the APB crossing's registers below, which have no
+reset. ``presetn`` is synchronized into the ``pclk`` domain likewise.
 
 The APB side keeps a core-in-reset flag. ``rst_n`` sets it at once through an asynchronous set; it clears when the
 synchronized core reset, passed through a ``pclk`` synchronizer, shows the core out of reset. The flag itself passes
 through a second two-flop ``pclk`` synchronizer before any request, ready or error logic reads it, so every flop of the
 APB side sees its rise in the same cycle, and a short reset pulse is still caught by the asynchronous set. A request open
-when the synchronized flag rises is withdrawn and the transfer completes with ``apb_slverr``. The core side ignores a
+when the synchronized flag rises is withdrawn and the transfer completes with ``apb_slverr``.
+
+The flag reaches the APB side two or three ``pclk`` edges after ``rst_n`` falls, so a request can still be raised in that
+time, and a short reset can be over before the request reaches the core. After each reset the core therefore takes no
+request until it has seen the synchronized flag, passed through a third two-flop synchronizer into ``core_clk``, rise and
+fall again. By then the APB side has withdrawn every request raised before it saw the reset. The core also ignores a
 request that was already high when its reset ended, until it has gone low.
+
+The handshake's own registers keep their values through either reset, so that neither reset changes a signal while the
+other side may sample it. In the core the request synchronizer runs through reset, the acknowledge falls only once the
+request is seen low, and the read data and error change only when a request is taken. On the APB side the held
+address, data and direction change only when the next request is raised, so a request that ``presetn`` drops while the
+core may still take it is taken as it was issued. The transfers' outcomes under each reset are given in the interface
+(Resets).
 
 Crossings
 ---------
@@ -337,6 +353,10 @@ Crossings
      - ``pclk``
      - acknowledge level
      - two-flop synchronizer; read data held stable while it is high
+   * - ``pclk``
+     - ``core_clk``
+     - core-in-reset flag, as the APB side sees it
+     - two-flop synchronizer
    * - ``core_clk``
      - ``clk_bx3``, ``clk_bx2``
      - mode request
