@@ -34,6 +34,7 @@ help:
 	@echo "make check-handoff-sdc  port-path slacks with the hand-off SDCs against the working ones"
 	@echo "make check-models    each Liberty model against the flat timing of the routed layout"
 	@echo "make check-models-clock-slews  the same at clock slews between the points of the models' tables"
+	@echo "make reset-budgets   rst_n and presetn budgets at the pins, from the port timing of make check-models"
 	@echo "make footprint       the LEF's SIZE and PIN sections and the memories' places against the 2.0 footprint, pin order against 1.2's"
 	@echo "make power-sources   supply feed points of the IR drop check, from the routed DEF"
 	@echo "make power-breakdown the sign-off's power check, then its figure by class, unit and register group"
@@ -97,6 +98,11 @@ power-breakdown: $(FINAL_GDS)
 
 # Footprint against release 2.0's: the LEF's SIZE and PIN sections and the memories' places, and the
 # order and layers of the pins along each edge against release 1.2's
+# Budgets of rst_n and presetn at the pins, from the func_fast port timing at the slow corner
+.PHONY: reset-budgets
+reset-budgets:
+	$(PYTHON) scripts/reset_budgets.py $(MODEL_CHECK_DIR)/$(TOP)_func_fast_slow_1p08V_125C.csv
+
 .PHONY: footprint
 footprint: $(VIEW_LEF) $(FINAL_GDS)
 	$(PYTHON) scripts/check_footprint.py $(VIEW_LEF) $(FINAL_DEF)

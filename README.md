@@ -125,13 +125,14 @@ extract the parasitics, and writes the LEF, a Liberty model and an SDC for each 
 | `make synth floorplan scan pdn place stitch clock_tree global_route route eco gds` | layout stages, each saved under `build/flow` |
 | `make eco-demo` | the ECO stage on a layout routed without the clock-tree and global-route repairs, in `build/eco-demo` |
 | `make checks` | own checks: assertions, register-trace, mode-switch, reset-x, scan-shift, clock-tree, utilization, unpadded-path |
-| `make register-trace` | every bench run on release 1.1's RTL (commit f3997b7) and on the working tree, with every signal of the design compared in every time step, gated clocks aside |
+| `make register-trace` | every bench run on release 1.1's RTL (commit f3997b7) with release 2.1's five mends patched in (`tests/cases/register-trace/release_2p1_mends.patch`) and on the working tree, with every signal of the design compared in every time step, gated clocks aside |
 | `make signoff` | layout to GDS, routed equivalence, the whole sign-off, the own checks and the view checks |
 | `make views` | hand-off views in `build/views`: GDS, LEF, a Liberty model and an SDC for each mode and corner, netlist, DEF, SPEF |
 | `make check-handoff-sdc` | port slacks with the hand-off SDCs against the working ones |
 | `make check-models` | each Liberty model against the flat timing of the routed layout |
 | `make check-models-clock-slews` | the same at clock slews of 0.125, 0.25 and 0.5 ns, between the points of the models' tables |
 | `make footprint` | the LEF's SIZE and PIN sections and the memories' places against the 2.0 footprint, and the pins' order along each edge against 1.2's |
+| `make reset-budgets` | budgets of `rst_n` and `presetn` at the pins for the chip's SDC, from the port timing that `make check-models` writes |
 | `make power-sources` | supply feed points of the IR drop check, from the routed DEF |
 | `make power-breakdown` | the sign-off's power check on the final layout, then its figure by class, unit and register group |
 | `make equivalence-place` | placed netlist against the RTL |
