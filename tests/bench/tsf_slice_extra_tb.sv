@@ -341,44 +341,43 @@ module tsf_slice_extra_tb;
     last_edge = close_edge + LATENCY + 40;
   endtask
 
-  // core edges
-  // A mode switch stops core_clk, which no port shows, so the switch runs count edges at the clock mux output inside
-  // the slice and keep what the hit ports and the outputs hold at each of them.
-  int core_edge = 0;
-  real core_edge_ns = -1.0;
-  bit core_watch = 1'b0;
+  // port clock edges
+  // core_clk is not a port, and its stop in a switch shows at no port. Once a switch to slow mode has restarted the
+  // core, every clk_bx2 edge is a core edge, so the switch runs index outputs by clk_bx2 edge. Until STATUS shows the
+  // window closed they only require quiet outputs, at every edge of either clock.
+  int slow_edge = 0;
+  real fast_edge_ns = -1.0;
+  bit quiet_watch = 1'b0;
+  bit slow_watch = 1'b0;
   logic seen_valid [int];
   logic [63:0] seen_data [int];
   logic [7:0] seen_flags [int];
-  int first_header [int];
-  int last_trailer [int];
-  int trailer_total [int];
-  bit trailer_taken [int];
 
-  always @(posedge dut.core_clk) begin
-    logic [31:0] word;
-    core_edge++;
-    core_edge_ns = $realtime;
-    if (core_watch) begin
-      seen_valid[core_edge - 1] = seg_valid;
-      seen_data[core_edge - 1] = seg_data;
-      seen_flags[core_edge - 1] = err_flags;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (hit_valid[plane] === 1'b1) begin
-          word = hit_data[plane];
-          if (word[31:30] == 2'b01 && !first_header.exists(word[29:22]))
-            first_header[word[29:22]] = core_edge;
-          if (word[31:30] == 2'b11) begin
-            trailer_total[word[29:22]] = (trailer_total.exists(word[29:22]) ? trailer_total[word[29:22]] : 0) + 1;
-            last_trailer[word[29:22]] = core_edge;
-            trailer_taken[word[29:22] * 8 + plane] = 1'b1;
-          end
-        end
-      end
+  task automatic check_quiet(input string clock_name);
+    checks++;
+    if (seg_valid !== 1'b0 || seg_data !== 64'h0 || err_flags !== 8'h00)
+      fail($sformatf("%s edge before the window was seen closed: seg_valid %b seg_data %h err_flags %h", clock_name,
+                     seg_valid, seg_data, err_flags));
+  endtask
+
+  always @(posedge clk_bx3) begin
+    fast_edge_ns = $realtime;
+    if (quiet_watch)
+      check_quiet("clk_bx3");
+  end
+
+  always @(posedge clk_bx2) begin
+    slow_edge++;
+    if (quiet_watch)
+      check_quiet("clk_bx2");
+    if (slow_watch) begin
+      seen_valid[slow_edge - 1] = seg_valid;
+      seen_data[slow_edge - 1] = seg_data;
+      seen_flags[slow_edge - 1] = err_flags;
     end
   end
 
-  task automatic check_core_outputs(input int first, input int last);
+  task automatic check_slow_outputs(input int first, input int last);
     logic expect_valid;
     logic [63:0] expect_data;
     logic [7:0] expect_flag_bits;
@@ -388,14 +387,14 @@ module tsf_slice_extra_tb;
       expect_flag_bits = flags_at.exists(port_edge) ? flags_at[port_edge] : 8'h00;
       checks++;
       if (!seen_valid.exists(port_edge)) begin
-        fail($sformatf("core edge %0d was never seen", port_edge));
+        fail($sformatf("clk_bx2 edge %0d was never seen", port_edge));
         break;
       end
       if (seen_valid[port_edge] !== expect_valid || seen_data[port_edge] !== expect_data)
-        fail($sformatf("core edge %0d: seg_valid %b seg_data %h, expected %b %h", port_edge, seen_valid[port_edge],
+        fail($sformatf("clk_bx2 edge %0d: seg_valid %b seg_data %h, expected %b %h", port_edge, seen_valid[port_edge],
                        seen_data[port_edge], expect_valid, expect_data));
       if (seen_flags[port_edge] !== expect_flag_bits)
-        fail($sformatf("core edge %0d: err_flags %h, expected %h", port_edge, seen_flags[port_edge],
+        fail($sformatf("clk_bx2 edge %0d: err_flags %h, expected %h", port_edge, seen_flags[port_edge],
                        expect_flag_bits));
     end
   endtask
@@ -429,12 +428,18 @@ module tsf_slice_extra_tb;
   endtask
 
   // Fast to slow with event 0x17 (slot 2) open on every plane. The senders stay on clk_bx3 until 40 ns after the
-  // MODE write is answered. Trailers of y1 to x2 are taken at the 3rd to 7th fast edge after the write's setup phase
-  // starts, before core_clk can stop, and x3's trailer is offered at the fast edge after the first one that finds
-  // core_clk stopped, so it is lost. Once STATUS shows the switch done and 70 core edges have passed since the header
-  // of 0x17, event 0x1F (slot 3) is sent whole on every plane. It had no word in the window and must complete at its
-  // sixth trailer without a flag and leave its full records at C + 72. With TIMEOUT 60 the x3 packet of 0x17 has been
-  // cut off by its close when the header of 0x1F comes; with TIMEOUT 200 it is still open, accepted and live.
+  // MODE write is answered, then move to clk_bx2. Counting clk_bx3 edges from the write's setup phase, y1 to x2 send
+  // the trailer of 0x17 at edges 3 to 7, before core_clk stops, and x3 at edge 11, which falls in the stop with the
+  // clock phases of this run. A sampled x3 trailer would complete 0x17 at once, before 0x1F comes and without flag 3,
+  // and the run reports that as a failure of its setup. Forty clk_bx2 edges after STATUS reads the window closed,
+  // event 0x1F (slot 3) is sent whole on every plane. With TIMEOUT 60 the close of 0x17 has cut x3's packet by then,
+  // and with 200 that packet is still open.
+  //
+  // 0x1F had no word in the window, so it must complete at its sixth trailer (T) with no flag for its words, close at
+  // C = T and send its full records without a flag at C + 72. The run checks that no close spacing after 0x17 applies.
+  // The timeout of 0x17 counts core edges of both clocks, so where its close falls is not fixed at the ports. Its
+  // records are found by event number and must carry flags 3 and 7, and flag 2 with TIMEOUT 60, whose close cuts
+  // x3's packet. With TIMEOUT 200 they follow those of 0x1F by at least the slow spacing of 16.
   task automatic run_switch_lost_trailer(input int timeout_value);
     logic [7:0] old_number;
     logic [7:0] new_number;
@@ -442,33 +447,33 @@ module tsf_slice_extra_tb;
     logic [7:0] new_columns [$];
     logic [31:0] words [PLANES];
     logic [31:0] rdata;
+    logic [7:0] old_flags;
     logic slverr;
     bit abandoned;
     bit answered;
-    bit stopped;
     int cycles;
+    int trailer_edges [PLANES];
     int first_edge;
+    int header_edge;
+    int trailer_edge;
+    int old_records;
     int old_close;
-    int new_close;
     int final_edge;
-    int trailer_edges [5];
     real answered_ns;
-    real edge_ns;
     old_number = 8'h17;
     new_number = 8'h1F;
     old_columns = '{8'd30, 8'd70, 8'd110};
     new_columns = '{8'd40, 8'd80, 8'd120};
-    trailer_edges = '{3, 4, 5, 6, 7};
+    trailer_edges = '{3, 4, 5, 6, 7, 11};
 
     write_register(ADDR_SLICE, 32'd7);
     write_register(ADDR_TIMEOUT, 32'(timeout_value));
+    quiet_watch = 1'b1;
     @(posedge clk_bx3);
-    core_watch = 1'b1;
-    first_edge = core_edge;
     #(DRIVE_DELAY);
     send_packet_start(old_number, old_columns, 4'd9);
 
-    // MODE write and the trailers on the fast clock
+    // MODE write and the trailers of 0x17 on clk_bx3
     answered = 1'b0;
     fork
       begin
@@ -478,37 +483,24 @@ module tsf_slice_extra_tb;
       end
     join_none
     wait (apb_sel === 1'b1);
-    foreach (words[plane])
-      words[plane] = trailer(old_number);
     for (int plane = 0; plane < PLANES; plane++)
-      hit_data[plane] = words[plane];
-    for (int fast_edge = 1; fast_edge <= trailer_edges[4]; fast_edge++) begin
-      for (int plane = 0; plane < 5; plane++)
+      hit_data[plane] = trailer(old_number);
+    for (int fast_edge = 1; fast_edge <= trailer_edges[PLANES - 1]; fast_edge++) begin
+      for (int plane = 0; plane < PLANES; plane++)
         hit_valid[plane] = trailer_edges[plane] == fast_edge;
       @(posedge clk_bx3);
-      edge_ns = $realtime;
       #(DRIVE_DELAY);
-      if (hit_valid != '0 && core_edge_ns != edge_ns)
-        fail($sformatf("setup: a trailer of %h at fast edge %0d after the MODE setup fell in the clock stop",
-                       old_number, fast_edge));
-      hit_valid = '0;
     end
-    stopped = 1'b0;
-    for (int fast_edge = trailer_edges[4] + 1; fast_edge < trailer_edges[4] + 40 && !stopped; fast_edge++) begin
-      @(posedge clk_bx3);
-      edge_ns = $realtime;
-      #(DRIVE_DELAY);
-      stopped = core_edge_ns != edge_ns;
-    end
-    if (!stopped)
-      fail("setup: core_clk never stopped after the MODE write");
-    send_words(words, 6'b100000);
+    hit_valid = '0;
     wait (answered);
+    checks++;
     if (slverr !== 1'b0 || abandoned)
       fail("the MODE write failed");
     if ($realtime < answered_ns + 40.0)
       #(answered_ns + 40.0 - $realtime);
     sender_slow = 1'b1;
+
+    // window closed
     for (int polls = 0; polls < 100; polls++) begin
       apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, rdata);
       if (rdata === 32'h1)
@@ -517,65 +509,93 @@ module tsf_slice_extra_tb;
     checks++;
     if (rdata !== 32'h1)
       fail($sformatf("STATUS still reads %h after the switch to slow mode", rdata));
+    @(posedge clk_bx2);
+    #(DRIVE_DELAY);
+    quiet_watch = 1'b0;
+    slow_watch = 1'b1;
+    first_edge = slow_edge;
 
     // the next event, whole on every plane
-    do
-      @(posedge clk_bx2);
-    while (core_edge < first_header[old_number] + 70);
+    repeat (40) @(posedge clk_bx2);
     #(DRIVE_DELAY);
+    header_edge = slow_edge + 1;
     send_packet_start(new_number, new_columns, 4'd11);
     foreach (words[plane])
       words[plane] = trailer(new_number);
     send_words(words, '1);
-
-    checks++;
-    if (trailer_taken.exists(old_number * 8 + 5))
-      fail("setup: the x3 trailer of the first event was taken");
-    old_close = first_header[old_number] + timeout_value;
-    new_close = last_trailer[new_number];
-    // closes: with TIMEOUT 60 0x17 goes first and its close cuts x3's packet, with 200 0x1F goes first
-    if (timeout_value < 100) begin
-      if (first_header[new_number] <= old_close + 2)
-        fail("setup: the first event had not closed when the header of the next one came");
-      new_close = old_close + 16 > new_close ? old_close + 16 : new_close;
-      expect_flags(old_close + LATENCY, 8'h8C);
-    end else begin
-      if (first_header[new_number] >= old_close)
-        fail("setup: the first event had closed when the header of the next one came");
-      old_close = new_close + 16 > old_close ? new_close + 16 : old_close;
-      expect_flags(old_close + LATENCY, 8'h88);
-    end
-    foreach (old_columns[index])
-      expect_record(old_close + LATENCY + index, record(old_number, 12'(old_columns[index]), 12'd9, 3'b111,
-                                                         index == old_columns.size() - 1));
+    trailer_edge = header_edge + new_columns.size() + 1;
     foreach (new_columns[index])
-      expect_record(new_close + LATENCY + index, record(new_number, 12'(new_columns[index]), 12'd11, 3'b111,
-                                                         index == new_columns.size() - 1));
-    $display("event %h: first header at core edge %0d, closes at %0d; event %h: header at %0d, %0d trailers, last at %0d",
-             old_number, first_header[old_number], old_close, new_number, first_header[new_number],
-             trailer_total[new_number], last_trailer[new_number]);
+      expect_record(trailer_edge + LATENCY + index, record(new_number, 12'(new_columns[index]), 12'd11, 3'b111,
+                                                          index == new_columns.size() - 1));
 
-    // far enough for a timeout close of 0x1F too
-    final_edge = (old_close > new_close ? old_close : new_close) + LATENCY + 40;
-    if (final_edge < first_header[new_number] + timeout_value + LATENCY + 40)
-      final_edge = first_header[new_number] + timeout_value + LATENCY + 40;
-    wait (core_edge > final_edge + 1);
-    check_core_outputs(first_edge, final_edge);
+    // Far enough for a close of 0x17 by its timeout, or held back by the spacing, and for a timeout close of 0x1F.
+    final_edge = first_edge + timeout_value;
+    if (final_edge < trailer_edge + 16)
+      final_edge = trailer_edge + 16;
+    if (final_edge < header_edge + timeout_value)
+      final_edge = header_edge + timeout_value;
+    final_edge = final_edge + LATENCY + 40;
+    wait (slow_edge > final_edge + 1);
+    slow_watch = 1'b0;
+
+    // records of 0x17
+    old_records = -1;
+    for (int port_edge = first_edge; port_edge <= final_edge && old_records < 0; port_edge++)
+      if (seen_valid[port_edge] === 1'b1 && seen_data[port_edge][63:56] === old_number)
+        old_records = port_edge;
+    checks++;
+    if (old_records < 0) begin
+      fail($sformatf("no record of event %h left the slice", old_number));
+    end else begin
+      // Counted back from its records, the close of 0x17 is exact in clk_bx2 edges when it falls after the
+      // restart, and compares right with header_edge in any case.
+      old_close = old_records - LATENCY;
+      old_flags = seen_flags[old_records];
+      if (!old_flags[3] && old_close < header_edge)
+        fail($sformatf("setup: event %h closed without flag 3 before event %h came, so x3's trailer was sampled and not lost in the clock stop",
+                       old_number, new_number));
+      if (timeout_value < 100) begin
+        if (old_close + 2 >= header_edge)
+          fail($sformatf("setup: event %h had not closed when the header of %h came", old_number, new_number));
+        if (old_close + 16 > trailer_edge)
+          fail($sformatf("setup: the close spacing after event %h holds %h back", old_number, new_number));
+        expect_flags(old_records, 8'h8C);
+      end else begin
+        if (old_close < header_edge)
+          fail($sformatf("setup: event %h had closed when the header of %h came", old_number, new_number));
+        if (old_close < trailer_edge + 16)
+          fail($sformatf("event %h closes at clk_bx2 edge %0d, less than 16 edges after event %h at %0d", old_number,
+                         old_close, new_number, trailer_edge));
+        expect_flags(old_records, 8'h88);
+      end
+      checks++;
+      if (old_flags !== flags_at[old_records])
+        fail($sformatf("event %h leaves with flags %h, expected %h", old_number, old_flags, flags_at[old_records]));
+      foreach (old_columns[index]) begin
+        if (record_at.exists(old_records + index))
+          fail($sformatf("event %h leaves at clk_bx2 edge %0d, where the records of %h are due", old_number,
+                         old_records + index, new_number));
+        else
+          expect_record(old_records + index, record(old_number, 12'(old_columns[index]), 12'd9, 3'b111,
+                                                    index == old_columns.size() - 1));
+      end
+    end
+    $display("event %h: records from clk_bx2 edge %0d; event %h: header at %0d, trailers at %0d, records expected from %0d",
+             old_number, old_records, new_number, header_edge, trailer_edge, trailer_edge + LATENCY);
+    check_slow_outputs(first_edge, final_edge);
   endtask
 
   // APB transfer with a reset pulse inside it
-  // The pulse falls fall_ns after the edge that starts the access phase, or after the request to the core rises when
-  // from_request is set, and only while the transfer is still open.
+  // The pulse falls fall_ns after the edge that starts the access phase, and only while the transfer is still open.
   int transfer_serial = 0;
   bit transfer_open = 1'b0;
   bit pulse_applied = 1'b0;
   real access_ns = 0.0;
-  real pulse_ns = 0.0;
+  real access_phase_ns = 0.0;
 
   task automatic apb_pulsed_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                     input bit apb_reset, input bit from_request, input real fall_ns,
-                                     input real width_ns, output logic [31:0] rdata, output logic slverr,
-                                     output bit abandoned);
+                                     input bit apb_reset, input real fall_ns, input real width_ns,
+                                     output logic [31:0] rdata, output logic slverr, output bit abandoned);
     int serial;
     int cycles;
     abandoned = 1'b0;
@@ -594,15 +614,13 @@ module tsf_slice_extra_tb;
     apb_wdata = data;
     @(posedge pclk);
     access_ns = $realtime;
+    access_phase_ns = access_ns - fast_edge_ns;
     transfer_open = 1'b1;
     fork
       begin
-        if (from_request)
-          @(posedge dut.u_config.reg_request);
         #(fall_ns);
         if (transfer_open && transfer_serial == serial) begin
           pulse_applied = 1'b1;
-          pulse_ns = $realtime;
           if (apb_reset)
             presetn = 1'b0;
           else
@@ -677,7 +695,7 @@ module tsf_slice_extra_tb;
     foreach (addresses[register]) begin
       for (int fall = 0; fall < 7; fall++) begin
         foreach (widths[width]) begin
-          apb_pulsed_transfer(1'b1, addresses[register], values[register], 1'b0, 1'b0, 0.5 + 2.0 * fall,
+          apb_pulsed_transfer(1'b1, addresses[register], values[register], 1'b0, 0.5 + 2.0 * fall,
                               widths[width], rdata, slverr, abandoned);
           wait (rst_n === 1'b1);
           repeat (12) @(posedge pclk);
@@ -716,102 +734,110 @@ module tsf_slice_extra_tb;
              points, kept[0], kept[1], kept[2]);
   endtask
 
-  // core takes
-  // A take is the core edge at which the register block performs a transfer. At the ports a take of cleared fields
-  // looks like no take at all, so the runs that cut a transfer watch it inside the slice.
-  bit take_watch = 1'b0;
-  bit issued_write;
-  logic [9:0] issued_word;
-  logic [31:0] issued_data;
-  real take_ns = -1.0;
-  int takes = 0;
-
-  always @(posedge dut.core_clk) begin
-    if (dut.u_config.take === 1'b1) begin
-      take_ns = $realtime;
-      takes++;
-      if (take_watch) begin
-        checks++;
-        if (dut.u_config.reg_address !== issued_word || dut.u_config.reg_write !== issued_write ||
-            (issued_write && dut.u_config.reg_wdata !== issued_data))
-          fail($sformatf("the core took word %h, write %b, data %h; the transfer issued was word %h, write %b, data %h",
-                         dut.u_config.reg_address, dut.u_config.reg_write, dut.u_config.reg_wdata, issued_word,
-                         issued_write, issued_data));
-      end
-    end
-  end
-
   // Reads of TIMEOUT (200) with rst_n falling every 0.5 ns from 0.5 to 100 ns into the access phase, which covers
-  // the longest read, and held low for 150 ns. A
-  // transfer that the core had taken may end with apb_slverr and apb_rdata 0, or normally with 200; one that was still
-  // waiting must end with apb_slverr. None may end normally with other data.
+  // the longest read, and held low for 150 ns. Each read must end with apb_slverr and apb_rdata 0, or normally with
+  // 200. A read that completed before the fall must have ended normally with 200.
   task automatic run_reset_cut_read();
     logic [31:0] rdata;
     logic slverr;
     bit abandoned;
-    bit taken;
     real fall;
     string outcome;
     int normal = 0;
     int refused = 0;
+    int done = 0;
     for (int point = 1; point <= 200; point++) begin
       fall = 0.5 * point;
-      take_ns = -1.0;
-      apb_pulsed_transfer(1'b0, ADDR_TIMEOUT, 32'h0, 1'b0, 1'b0, fall, 150.0, rdata, slverr, abandoned);
+      apb_pulsed_transfer(1'b0, ADDR_TIMEOUT, 32'h0, 1'b0, fall, 150.0, rdata, slverr, abandoned);
+      outcome = abandoned ? "abandoned" : slverr === 1'b1 ? "apb_slverr" : "normal";
+      checks++;
       if (!pulse_applied) begin
-        $display("rst_n at %5.1f ns: the read had completed", fall);
+        $display("rst_n at %5.1f ns: the read had completed, %s, apb_rdata %h", fall, outcome, rdata);
+        if (slverr === 1'b0 && rdata === TIMEOUT_RESET && !abandoned)
+          done++;
+        else
+          fail($sformatf("TIMEOUT read ended %s with apb_rdata %h before rst_n fell", outcome, rdata));
       end else begin
         wait (rst_n === 1'b1);
-        taken = take_ns >= access_ns && take_ns <= pulse_ns;
-        outcome = abandoned ? "abandoned" : slverr === 1'b1 ? "apb_slverr" : "normal";
-        $display("rst_n at %5.1f ns: %s, %s, apb_rdata %h", fall, taken ? "taken" : "waiting", outcome, rdata);
-        checks++;
-        if (slverr === 1'b1 && rdata === 32'h0)
+        $display("rst_n at %5.1f ns: %s, apb_rdata %h", fall, outcome, rdata);
+        if (!abandoned && slverr === 1'b1 && rdata === 32'h0)
           refused++;
-        else if (taken && slverr === 1'b0 && rdata === TIMEOUT_RESET)
+        else if (!abandoned && slverr === 1'b0 && rdata === TIMEOUT_RESET)
           normal++;
         else
-          fail($sformatf("TIMEOUT read with rst_n falling %0.1f ns into the access phase (%s) ended %s with apb_rdata %h",
-                         fall, taken ? "after the take" : "before the take", outcome, rdata));
+          fail($sformatf("TIMEOUT read with rst_n falling %0.1f ns into the access phase ended %s with apb_rdata %h",
+                         fall, outcome, rdata));
       end
       repeat (12) @(posedge pclk);
     end
-    $display("%0d reads cut by rst_n ended with apb_slverr, %0d normally with %0d", refused, normal, TIMEOUT_RESET);
+    $display("%0d reads cut by rst_n ended with apb_slverr, %0d normally with %0d; %0d completed before the fall",
+             refused, normal, TIMEOUT_RESET, done);
   endtask
 
-  // ERR_STATUS writes of 0xFF with presetn falling 1 ns after the request to the core rises, at 30 phases of pclk
-  // against core_clk. The core must take each write as issued or not at all.
+  // Flags 0 and 7: an event on every plane with a hit of another time tag on y1 and a reserved word on y2. The event
+  // completes at its trailers and, with no hit stored, sends no record.
+  task automatic raise_flags(input logic [7:0] number);
+    logic [31:0] words [PLANES];
+    foreach (words[plane])
+      words[plane] = header(number);
+    send_words(words, '1);
+    words[0] = hit(number ^ 8'h01, 8'd10, 4'd1);
+    words[1] = {2'b10, 30'h0};
+    send_words(words, 6'b000011);
+    foreach (words[plane])
+      words[plane] = trailer(number);
+    send_words(words, '1);
+  endtask
+
+  // ERR_STATUS writes of 0xFF with presetn low for three pclk cycles from 1 ns after the pclk edge that samples the
+  // setup phase. With the APB side idle, that edge raises the request to the core, which then takes the write in
+  // every case of zero-delay simulation. A take of cleared fields (address 0, a read) shows at no port, so flags 0
+  // and 7 are set first and must read cleared after the release. The 30 writes start at shifting phases of pclk
+  // against clk_bx3, the core clock in fast mode.
   task automatic run_apb_reset_cut_write();
     logic [31:0] rdata;
+    logic [31:0] status;
     logic slverr;
     bit abandoned;
-    int taken = 0;
-    int first_takes;
-    take_watch = 1'b1;
+    real phase_low = 100.0;
+    real phase_high = -1.0;
+    int cleared = 0;
     for (int trial = 0; trial < 30; trial++) begin
-      repeat (trial % 4) @(posedge pclk);
-      issued_write = 1'b1;
-      issued_word = ADDR_ERR_STATUS[11:2];
-      issued_data = 32'hFF;
-      first_takes = takes;
-      apb_pulsed_transfer(1'b1, ADDR_ERR_STATUS, 32'hFF, 1'b1, 1'b1, 1.0, 3.0 * PCLK_PERIOD, rdata, slverr,
-                          abandoned);
+      raise_flags({5'(trial), 3'd0});
+      repeat (8) @(posedge pclk);
+      apb_access(1'b0, ADDR_ERR_STATUS, 32'h0, 1'b0, status);
+      checks++;
+      if (status !== 32'h81)
+        fail($sformatf("setup: ERR_STATUS reads %h before the cut write, expected 00000081", status));
+
+      // idle APB side, so that the sampling edge raises the request
+      repeat (6 + trial % 4) @(posedge pclk);
+      apb_pulsed_transfer(1'b1, ADDR_ERR_STATUS, 32'hFF, 1'b1, 1.0, 3.0 * PCLK_PERIOD, rdata, slverr, abandoned);
       checks++;
       if (!pulse_applied || !abandoned)
         fail("setup: presetn did not cut the ERR_STATUS write");
+      if (access_phase_ns < phase_low)
+        phase_low = access_phase_ns;
+      if (access_phase_ns > phase_high)
+        phase_high = access_phase_ns;
       wait (presetn === 1'b1);
       repeat (4) @(posedge pclk);
-      if (takes != first_takes)
-        taken++;
-      issued_write = 1'b0;
-      issued_word = ADDR_TIMEOUT[11:2];
+
+      apb_access(1'b0, ADDR_ERR_STATUS, 32'h0, 1'b0, status);
+      checks++;
+      if (status === 32'h0)
+        cleared++;
+      else
+        fail($sformatf("ERR_STATUS reads %h after a write of ff cut by presetn, request %0.2f ns after a clk_bx3 edge: the core did not take the write as issued",
+                       status, access_phase_ns));
       apb_access(1'b0, ADDR_TIMEOUT, 32'h0, 1'b0, rdata);
       checks++;
       if (rdata !== TIMEOUT_RESET)
         fail($sformatf("TIMEOUT reads %h after an ERR_STATUS write cut by presetn", rdata));
+      $display("request %0.2f ns after a clk_bx3 edge: ERR_STATUS %h, TIMEOUT %0d", access_phase_ns, status, rdata);
     end
-    $display("30 ERR_STATUS writes cut by presetn, %0d reached the core", taken);
-    take_watch = 1'b0;
+    $display("30 ERR_STATUS writes cut by presetn, %0d taken as issued; requests %0.2f to %0.2f ns after a clk_bx3 edge",
+             cleared, phase_low, phase_high);
   endtask
 
   initial begin : main
