@@ -30,9 +30,9 @@ top = "tsf_slice_extra_tb"
 files = ["tests/bench/tsf_slice_extra_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_held_slot", "+test=taken_slot", "+test=switch_lost_trailer", "+test=switch_lost_trailer_open",
-            "+test=missing_trailer", "+test=late_mark_slow", "+test=late_mark_backlog", "+test=reset_cut_write",
-            "+test=reset_cut_read", "+test=apb_reset_cut_write"]
+plusargs = ["+test=reset_held_slot", "+test=taken_slot", "+test=late_mark_partner", "+test=switch_lost_trailer",
+            "+test=switch_lost_trailer_open", "+test=missing_trailer", "+test=late_mark_slow", "+test=late_mark_backlog",
+            "+test=reset_cut_write", "+test=reset_cut_read", "+test=apb_reset_cut_write"]
 
 [power]
 workload = "test=workload"

@@ -238,6 +238,40 @@ module tsf_slice_extra_tb;
     last_edge = next_turn + 200 + LATENCY + 40;
   endtask
 
+  // Slots 20 (0xA0) and 4 (0x20) open at one edge, so slot 20 must not count slot 4 as opened since its own
+  // opening. The y2 header of 0x20 comes one edge after the y1 header and still finds slot 4 free at its decode,
+  // but slot 4 is open when its request reaches the slot table, which must not count as another opening either.
+  // 0x20 closes at C = T = 8 and 0xA0 at 32, after the spacing, and 0xA0 leaves its last-closed mark. A late y3
+  // packet of 0xA0 at 56, after the readout has freed the slot and with slot 4 not opened again, is dropped with
+  // flag 2 and opens nothing.
+  task automatic setup_late_mark_partner();
+    logic [7:0] marked;
+    logic [7:0] partner;
+    logic [7:0] marked_columns [$];
+    logic [7:0] partner_columns [$];
+    int late_edge;
+    marked = {5'd20, 3'd0};
+    partner = {5'd4, 3'd0};
+    marked_columns.push_back(8'd60);
+    partner_columns.push_back(8'd100);
+
+    put_packet(0, 2, partner, partner_columns, 4'd3, 1'b1);
+    put_packet(1, 3, partner, partner_columns, 4'd3, 1'b1);
+    for (int plane = 2; plane < PLANES; plane++) begin
+      put_packet(plane, 2, marked, marked_columns, 4'd7, 1'b1);
+      put_packet(plane, 6, partner, partner_columns, 4'd3, 1'b1);
+    end
+    put_packet(0, 10, marked, marked_columns, 4'd7, 1'b1);
+    put_packet(1, 10, marked, marked_columns, 4'd7, 1'b1);
+    expect_record(8 + LATENCY, record(partner, 12'd100, 12'd3, 3'b111, 1'b1));
+    expect_record(32 + LATENCY, record(marked, 12'd60, 12'd7, 3'b111, 1'b1));
+
+    late_edge = 56;
+    put_packet(2, late_edge, marked, marked_columns, 4'd7, 1'b1);
+    expect_flags(late_edge + 4, 8'h04);
+    last_edge = late_edge + 200 + LATENCY + 40;
+  endtask
+
   // Outside a mode switch window x3 sends no trailer for 0x08, so its header of 0x10 meets an accepted packet and is
   // dropped with flag 7. The 0x10 hit is then checked against 0x08 (flag 0), and the 0x10 trailer ends the 0x08 packet
   // with flag 7 and marks x3 done, so 0x08 completes at that trailer and 0x10 by its timeout without x3. On x2 a header
@@ -440,7 +474,13 @@ module tsf_slice_extra_tb;
   // The timeout of 0x17 counts core edges of both clocks, so where its close falls is not fixed at the ports. Its
   // records are found by event number and must carry flags 3 and 7, and flag 2 with TIMEOUT 60, whose close cuts
   // x3's packet. With TIMEOUT 200 they follow those of 0x1F by at least the slow spacing of 16.
-  task automatic run_switch_lost_trailer(input int timeout_value);
+  //
+  // With resend_x1, x1 also holds back its last hit and its trailer, so its packet of 0x17 is open through the
+  // window. Four clk_bx2 edges after first_edge it sends a second header of 0x17, which must raise flag 7 and leave
+  // the packet going on, then the held hit and the trailer. 0x17 keeps all three x1 hits and with them the records
+  // confirmed in x1. A header that restarted the packet would put the hit at the start of the slot and leave x1
+  // with one hit.
+  task automatic run_switch_lost_trailer(input int timeout_value, input bit resend_x1);
     logic [7:0] old_number;
     logic [7:0] new_number;
     logic [7:0] old_columns [$];
@@ -454,6 +494,7 @@ module tsf_slice_extra_tb;
     int cycles;
     int trailer_edges [PLANES];
     int first_edge;
+    int resend_edge;
     int header_edge;
     int trailer_edge;
     int old_records;
@@ -465,13 +506,22 @@ module tsf_slice_extra_tb;
     old_columns = '{8'd30, 8'd70, 8'd110};
     new_columns = '{8'd40, 8'd80, 8'd120};
     trailer_edges = '{3, 4, 5, 6, 7, 11};
+    if (resend_x1)
+      trailer_edges[3] = 0;
 
     write_register(ADDR_SLICE, 32'd7);
     write_register(ADDR_TIMEOUT, 32'(timeout_value));
     quiet_watch = 1'b1;
     @(posedge clk_bx3);
     #(DRIVE_DELAY);
-    send_packet_start(old_number, old_columns, 4'd9);
+    foreach (words[plane])
+      words[plane] = header(old_number);
+    send_words(words, '1);
+    foreach (old_columns[index]) begin
+      foreach (words[plane])
+        words[plane] = hit(old_number, old_columns[index], 4'd9);
+      send_words(words, resend_x1 && index == old_columns.size() - 1 ? 6'b110111 : 6'b111111);
+    end
 
     // MODE write and the trailers of 0x17 on clk_bx3
     answered = 1'b0;
@@ -514,6 +564,20 @@ module tsf_slice_extra_tb;
     quiet_watch = 1'b0;
     slow_watch = 1'b1;
     first_edge = slow_edge;
+
+    // x1: second header of 0x17, the held hit and the trailer
+    if (resend_x1) begin
+      repeat (4) @(posedge clk_bx2);
+      #(DRIVE_DELAY);
+      resend_edge = slow_edge + 1;
+      words[3] = header(old_number);
+      send_words(words, 6'b001000);
+      words[3] = hit(old_number, old_columns[old_columns.size() - 1], 4'd9);
+      send_words(words, 6'b001000);
+      words[3] = trailer(old_number);
+      send_words(words, 6'b001000);
+      expect_flags(resend_edge + 4, 8'h80);
+    end
 
     // the next event, whole on every plane
     repeat (40) @(posedge clk_bx2);
@@ -848,6 +912,7 @@ module tsf_slice_extra_tb;
     case (test_name)
       "reset_held_slot": setup_reset_held_slot();
       "taken_slot": setup_taken_slot();
+      "late_mark_partner": setup_late_mark_partner();
       "missing_trailer": setup_missing_trailer();
       "late_mark_slow": setup_late_mark_slow();
       "late_mark_backlog": setup_late_mark_backlog();
@@ -857,8 +922,8 @@ module tsf_slice_extra_tb;
 
     if (errors == 0) begin
       case (test_name)
-        "switch_lost_trailer": run_switch_lost_trailer(60);
-        "switch_lost_trailer_open": run_switch_lost_trailer(200);
+        "switch_lost_trailer": run_switch_lost_trailer(60, 1'b0);
+        "switch_lost_trailer_open": run_switch_lost_trailer(200, 1'b1);
         "reset_cut_write": run_reset_cut_write();
         "reset_cut_read": run_reset_cut_read();
         "apb_reset_cut_write": run_apb_reset_cut_write();
