@@ -79,10 +79,9 @@ domain that it resets, with the clock latency ignored and no hold check. The tim
 keep a plain setup arc against the clock, which is not the right check for an asynchronous reset. The chip's SDC
 should set ``set_false_path -hold`` from ``rst_n`` and ``presetn`` at the slice's pins and bound them with
 ``set_max_delay -ignore_clock_latency``. The budgets below are the bound less the slice's longest internal delay,
-recovery time included, in func_fast at the slow corner, timed on each release's routed layout with the sign-off's
-parasitics (release 2.0, and release 1.2 in brackets). In func_slow the core's synchronizer has the bound of one
-``clk_bx2`` period instead. The notes of releases 1.0 to 1.2 gave 1.0's figures (6.88 ns for ``rst_n`` into the
-core), which 1.2's layout did not keep: it leaves 6.15 ns.
+recovery time included, in func_fast at the slow corner, timed on release 2.1's routed layout with the sign-off's
+parasitics by ``make reset-budgets`` (run signoff-14). In func_slow the core's synchronizer has the bound of one
+``clk_bx2`` period instead.
 
 .. list-table::
    :header-rows: 1
@@ -95,23 +94,23 @@ core), which 1.2's layout did not keep: it leaves 6.15 ns.
    * - ``rst_n``
      - ``clk_bx3``: core and the mux's fast side
      - 8.317 ns
-     - 1.730 ns (2.167)
-     - 6.59 ns (6.15)
+     - 1.131 ns
+     - 7.19 ns
    * - ``rst_n``
      - ``clk_bx2``: the mux's slow side
      - 12.475 ns
-     - 0.603 ns (0.706)
-     - 11.87 ns (11.77)
+     - 0.533 ns
+     - 11.94 ns
    * - ``rst_n``
      - ``pclk``
      - 20 ns
-     - 3.222 ns (2.605)
-     - 16.78 ns (17.40)
+     - 1.479 ns
+     - 18.52 ns
    * - ``presetn``
      - ``pclk``
      - 20 ns
-     - 0.344 ns (0.420)
-     - 19.66 ns (19.58)
+     - 0.376 ns
+     - 19.62 ns
 
 Settings
 --------
