@@ -419,8 +419,10 @@ valid in that last cycle only, and ``apb_rdata`` is 0 at other times. A register
 to the core and the acknowledge comes back, between 4 and 9 ``pclk`` cycles in the access phase, by the phase of the
 two clocks (the longest for the first transfer after ``presetn``). When ``presetn`` cuts a ``MODE`` write that the core
 has taken, the first transfer after the release waits until the core drops the abandoned acknowledge on the new clock,
-at most 72.8 ns after the request fell (the longest clock stop, 47.8 ns from fast to slow, and two ``clk_bx2`` cycles),
-which allows up to 10 cycles. Software must not change the address or data during the access phase, as APB requires.
+at most 72.8 ns after the request fell (the longest clock stop, 47.8 ns from fast to slow, and two ``clk_bx2`` cycles).
+The request falls at the first ``pclk`` edge after ``presetn`` falls, which for a pulse between two edges can be the
+setup edge of that transfer, so its access phase lasts up to 11 cycles. Software must not change the address or data
+during the access phase, as APB requires.
 
 A write takes effect at one ``core_clk`` edge, the edge at which the core takes the request. Settings read during
 processing (``SLICE``, ``TIMEOUT``, windows, seed regions, offsets, ``ERR_MASK``) are used as they stand at each cycle,
