@@ -170,13 +170,15 @@ module tsf_close_control
   assign timeout_cycles = timeout == 12'd0 ? 12'd1 : timeout;
 
   // Lookups. Event numbers are compared with the slice index ahead of the selection, so that each plane selects
-  // single bits.
+  // single bits. A closed slot of this event refuses a late packet by its state, because the partner's opening may
+  // have cleared the last-closed mark, or the close may have set none, before the readout frees the slot.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_free[slot] = slot_state[slot] == SLOT_FREE;
       slot_joinable[slot] = slot_state[slot] != SLOT_FREE && slot_event[slot] == slice_index;
       slot_active[slot] = slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_COMPLETE;
-      slot_late[slot] = last_valid[slot] && last_event[slot] == slice_index;
+      slot_late[slot] = (slot_state[slot] == SLOT_CLOSED && slot_event[slot] == slice_index)
+          || (last_valid[slot] && last_event[slot] == slice_index);
     end
     for (int plane = 0; plane < PLANES; plane++) begin
       lookup_free[plane] = slot_free[lookup_slot[plane]];
