@@ -50,3 +50,6 @@ cts-04,3df680b,clock tree trials (2.0 outline),,,,,,,first tree 2.914 ns with tw
 route-02,3df680b,final GDS (working build),0.499,0.0,0.029,0,0,2396885,layout b; router violations 0; insertion 2.509 ns on the flow's extraction; 0 of 2994 gates without a load; routed equivalence proved; IR 0.080% after the feed points were written again
 signoff-13,71d5f13,release 2.0 signed off from a fresh checkout,0.499,0.0,0.029,0,0,2396885,make signoff --record exits 0 in 3201 s: SIGNOFF PASS 28 passed with both goals (die 3520038 um2; 61.32 mW); insertion 2.592 skew 0.545; own checks view checks and footprint pass
 release-06,7d21967,release 2.0 sign-off (release run),0.499,0.0,0.029,0,0,2396885,release run SIGNOFF PASS 30 passed in 695 s: lock record goals (die 3520038 um2; power_mw 61.317) pass; extra DRC rules in signoff-13
+interface-01,66818e6,reset and mode-switch figures of the interface (RTL),,,,,,,rst_n words from the 3rd to 7th clk_bx3 edge; outputs 0 from the first core_clk edge; presetn-cut MODE write acknowledge dropped at most 68.6 ns after the request fell; short rst_n in a fast-to-slow stop closes the fast gate for one cycle (one clk_bx3 edge skipped)
+signoff-14,6bee3c3,five 2.0 mends signed off from a fresh checkout,0.838,0.0,0.039,0,0,,make signoff --record exits 0 in 2939 s: SIGNOFF PASS 28 passed; insertion 2.564/2.566 skew 0.522; 0 of 2924 gates without a load; power 60.81 mW; mode switch 20 of 20 at C + 72 with 295 words lost in the stops; not released (rule 3 defect)
+release-07,dc7e01b,release run of the five 2.0 mends,0.838,0.0,0.039,0,0,,release run SIGNOFF PASS 30 passed at the record commit (landed as dc7e01b with the same tree); not tagged
