@@ -32,7 +32,7 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_held_slot", "+test=taken_slot", "+test=late_mark_partner", "+test=switch_lost_trailer",
             "+test=switch_lost_trailer_open", "+test=missing_trailer", "+test=late_mark_slow", "+test=late_mark_backlog",
-            "+test=reset_cut_write", "+test=reset_cut_read", "+test=apb_reset_cut_write"]
+            "+test=late_closed", "+test=reset_cut_write", "+test=reset_cut_read", "+test=apb_reset_cut_write"]
 
 [power]
 workload = "test=workload"

@@ -375,6 +375,62 @@ module tsf_slice_extra_tb;
     last_edge = close_edge + LATENCY + 40;
   endtask
 
+  // TIMEOUT 100. Events 0x08 (slot 1) and 0x10 (slot 2) send 16 y1 hits and close by their timeout. Late packets of
+  // 0x08 at C + 3, C + 5 and C + 8 and of 0x10 at C + 5 come while the readout still holds the slot closed and must be
+  // dropped with flag 2. The partner 0x88 opens before the close of 0x08, so that close sets no last-closed mark, and
+  // the partner 0x90 opens at C + 2 of 0x10 and clears the mark left by its close.
+  task automatic setup_late_closed();
+    logic [7:0] first;
+    logic [7:0] first_partner;
+    logic [7:0] second;
+    logic [7:0] second_partner;
+    logic [7:0] seed_columns [$];
+    logic [7:0] columns [$];
+    int first_close;
+    int first_partner_close;
+    int second_close;
+    int second_partner_edge;
+    int second_partner_close;
+    first = {5'd1, 3'd0};
+    first_partner = {5'd17, 3'd0};
+    second = {5'd2, 3'd0};
+    second_partner = {5'd18, 3'd0};
+    write_register(ADDR_TIMEOUT, 32'd100);
+
+    // Sixteen single-hit y1 clusters give 16 seeds and no pair, so the events send no records.
+    for (int index = 0; index < 16; index++)
+      seed_columns.push_back(8'(20 + 10 * index));
+    columns.push_back(8'd60);
+
+    // slot 1, partner opened before the close
+    put_packet(0, 2, first, seed_columns, 4'd7, 1'b1);
+    put_packet(1, 52, first_partner, columns, 4'd7, 1'b1);
+    first_close = 2 + 100;
+    expect_flags(first_close + LATENCY, 8'h08);
+    first_partner_close = 52 + 100;
+    expect_flags(first_partner_close + LATENCY, 8'h08);
+
+    put_packet(3, first_close + 3, first, columns, 4'd7, 1'b1);
+    expect_flags(first_close + 7, 8'h04);
+    put_packet(4, first_close + 5, first, columns, 4'd7, 1'b1);
+    expect_flags(first_close + 9, 8'h04);
+    put_packet(5, first_close + 8, first, columns, 4'd7, 1'b1);
+    expect_flags(first_close + 12, 8'h04);
+
+    // slot 2, partner opened at C + 2, after the close has set the mark
+    put_packet(0, 80, second, seed_columns, 4'd9, 1'b1);
+    second_close = 80 + 100;
+    expect_flags(second_close + LATENCY, 8'h08);
+    second_partner_edge = second_close + 2;
+    put_packet(1, second_partner_edge, second_partner, columns, 4'd9, 1'b1);
+    second_partner_close = second_partner_edge + 100;
+    expect_flags(second_partner_close + LATENCY, 8'h08);
+
+    put_packet(3, second_partner_edge + 3, second, columns, 4'd9, 1'b1);
+    expect_flags(second_partner_edge + 7, 8'h04);
+    last_edge = second_partner_close + LATENCY + 40;
+  endtask
+
   // port clock edges
   // core_clk is not a port, and its stop in a switch shows at no port. Once a switch to slow mode has restarted the
   // core, every clk_bx2 edge is a core edge, so the switch runs index outputs by clk_bx2 edge. Until STATUS shows the
@@ -916,6 +972,7 @@ module tsf_slice_extra_tb;
       "missing_trailer": setup_missing_trailer();
       "late_mark_slow": setup_late_mark_slow();
       "late_mark_backlog": setup_late_mark_backlog();
+      "late_closed": setup_late_closed();
       "switch_lost_trailer", "switch_lost_trailer_open", "reset_cut_write", "reset_cut_read", "apb_reset_cut_write": ;
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
