@@ -465,7 +465,7 @@ Five findings against release 1.2 were fixed at their cause in the 2.0 layout or
 Release 2.0 defects mended in release 2.1
 -----------------------------------------
 
-Five defects of the RTL as tagged v2.0 were mended at their cause in release 2.1, in one new layout on 2.0's
+Six defects of the RTL as tagged v2.0 were mended at their cause in release 2.1, in one new layout on 2.0's
 footprint. Each has a directed run of the extra testbench that fails on 2.0 and passes on 2.1.
 
 .. list-table::
@@ -508,3 +508,9 @@ footprint. Each has a directed run of the extra testbench that fails on 2.0 and 
        could still take for two edges.
      - The held fields have no reset and change only when the next request is raised.
      - run ``apb_reset_cut_write`` (every take checked against the issued fields)
+   * - D6
+     - A header of the event that a closed slot holds was taken into the closed event, and its words dropped without
+       a flag, whenever the slot had no last-closed mark: the partner slot's opening clears the mark in any state,
+       and after the mend of D2 a close that follows that opening sets none.
+     - A closed slot refuses a late packet of its own event by its state, whatever the mark (rule 3).
+     - run ``late_closed`` (closes before and after the partner's opening)

@@ -500,7 +500,7 @@ Ordering at shared resources
      - as above, by slot number
    * - header for a slot that holds another event
      - dropped with flag 2 at W + 4; the other event is not disturbed
-   * - header of an event that was last closed in its slot (late packet)
+   * - header of an event that its slot holds closed, or that was last closed in its free slot (late packet)
      - dropped with flag 2 at W + 4
    * - hits still arriving when their event closes
      - dropped, one flag 2 with the event's results at C + 72
