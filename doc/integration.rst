@@ -80,7 +80,7 @@ keep a plain setup arc against the clock, which is not the right check for an as
 should set ``set_false_path -hold`` from ``rst_n`` and ``presetn`` at the slice's pins and bound them with
 ``set_max_delay -ignore_clock_latency``. The budgets below are the bound less the slice's longest internal delay,
 recovery time included, in func_fast at the slow corner, timed on release 2.1's routed layout with the sign-off's
-parasitics by ``make reset-budgets`` (run signoff-14). In func_slow the core's synchronizer has the bound of one
+parasitics by ``make reset-budgets`` (run signoff-15). In func_slow the core's synchronizer has the bound of one
 ``clk_bx2`` period instead.
 
 .. list-table::
@@ -94,23 +94,23 @@ parasitics by ``make reset-budgets`` (run signoff-14). In func_slow the core's s
    * - ``rst_n``
      - ``clk_bx3``: core and the mux's fast side
      - 8.317 ns
-     - 1.131 ns
-     - 7.19 ns
+     - 1.173 ns
+     - 7.14 ns
    * - ``rst_n``
      - ``clk_bx2``: the mux's slow side
      - 12.475 ns
-     - 0.533 ns
-     - 11.94 ns
+     - 0.377 ns
+     - 12.10 ns
    * - ``rst_n``
      - ``pclk``
      - 20 ns
-     - 1.479 ns
-     - 18.52 ns
+     - 1.563 ns
+     - 18.44 ns
    * - ``presetn``
      - ``pclk``
      - 20 ns
-     - 0.376 ns
-     - 19.62 ns
+     - 0.360 ns
+     - 19.64 ns
 
 Settings
 --------
