@@ -53,3 +53,5 @@ release-06,7d21967,release 2.0 sign-off (release run),0.499,0.0,0.029,0,0,239688
 interface-01,66818e6,reset and mode-switch figures of the interface (RTL),,,,,,,rst_n words from the 3rd to 7th clk_bx3 edge; outputs 0 from the first core_clk edge; presetn-cut MODE write acknowledge dropped at most 68.6 ns after the request fell; short rst_n in a fast-to-slow stop closes the fast gate for one cycle (one clk_bx3 edge skipped)
 signoff-14,6bee3c3,five 2.0 mends signed off from a fresh checkout,0.838,0.0,0.039,0,0,,make signoff --record exits 0 in 2939 s: SIGNOFF PASS 28 passed; insertion 2.564/2.566 skew 0.522; 0 of 2924 gates without a load; power 60.81 mW; mode switch 20 of 20 at C + 72 with 295 words lost in the stops; not released (rule 3 defect)
 release-07,dc7e01b,release run of the five 2.0 mends,0.838,0.0,0.039,0,0,,release run SIGNOFF PASS 30 passed at the record commit (landed as dc7e01b with the same tree); not tagged
+signoff-15,4621fe9,release 2.1 signed off from a fresh checkout,0.865,0.0,0.048,0,0,,layout of 8fb5a0e (make gds) then make signoff --record exits 0 in 3145 s: SIGNOFF PASS 28 passed; insertion 2.554/2.566 skew 0.534; 0 of 2957 gates without a load; power 61.11 mW; ECO added 7 cells for a 0.012 ns hold miss
+mode-switch-01,4621fe9,mode switches on the routed netlist of release 2.1,,,,,,,20 switches; shortest phase 4.158 ns; first event after each window at C + 72 in 20 of 20; 288 events judged; 295 words lost in the stops (19 trailers)
