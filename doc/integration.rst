@@ -13,14 +13,14 @@ asynchronous to both. ``scan_clk`` is used only with ``test_mode`` high.
 
 The port budgets are counted from the mean arrival of ``core_clk`` at the slice's registers, not from the clock pins.
 The timing models carry the insertion delay from ``clk_bx3`` and ``clk_bx2`` to the registers (2.0 to 2.5 ns at the
-slow corner and 0.85 to 1.05 ns at the fast corner in release 2.0, clock mux included; 2.4 to 2.7 ns and about 1.1 ns
-in 1.2). The chip's clock tree should therefore deliver
+slow corner and 0.90 to 1.12 ns at the fast corner in release 2.1, clock mux included, against 2.0 to 2.5 ns and 0.85
+to 1.05 ns in 2.0). The chip's clock tree should therefore deliver
 ``clk_bx3`` and ``clk_bx2`` to the slice's pins early by that insertion, so that the slice's registers are clocked
 together with the hit senders and the segment merger.
 
 A tree that delivers the same edge to the slice's pins as to the senders and the merger shifts the margins in
-opposite directions at the two sides of the slice. The figures below are read from the func_fast models of release 2.0
-(views of the layout of run signoff-13), with release 1.2's in brackets, at a load of 0.020 pF and with both slews at
+opposite directions at the two sides of the slice. The figures below are read from the func_fast models of release 2.1
+(views of the layout of run signoff-15), with release 2.0's in brackets, at a load of 0.020 pF and with both slews at
 0, before the chip's derates (func_slow differs by under 15 ps).
 
 .. list-table::
@@ -31,31 +31,31 @@ opposite directions at the two sides of the slice. The figures below are read fr
      - model figure, fast corner
      - effect of a pin edge aligned with the chip's registers
    * - ``seg_*`` clock-to-output
-     - 2.61 to 3.30 ns (2.84 to 3.15)
-     - 1.14 to 1.37 ns (1.24 to 1.36)
+     - 2.67 to 3.44 ns (2.61 to 3.30)
+     - 1.19 to 1.44 ns (1.14 to 1.37)
      - the merger's setup margin shrinks and its hold margin grows by that delay
    * - ``err_*`` clock-to-output
-     - 3.20 to 3.91 ns (3.57 to 4.09)
-     - 1.35 to 1.58 ns (1.48 to 1.65)
+     - 3.55 to 4.01 ns (3.20 to 3.91)
+     - 1.49 to 1.64 ns (1.35 to 1.58)
      - as for ``seg_*``
    * - ``hit_*`` hold
-     - 1.06 to 1.84 ns (1.50 to 1.87)
-     - 0.61 to 0.86 ns (0.73 to 0.84)
+     - 0.98 to 1.84 ns (1.06 to 1.84)
+     - 0.54 to 0.84 ns (0.61 to 0.86)
      - a hit must stay valid that long after the pin edge, against 0.2 ns of input hold from the senders, so
        hold fails by the figure less 0.2 ns
    * - ``hit_*`` setup
-     - -1.50 to -0.68 ns (-1.53 to -1.15)
-     - -0.72 to -0.45 ns (-0.70 to -0.58)
+     - -1.50 to -0.60 ns (-1.50 to -0.68)
+     - -0.70 to -0.39 ns (-0.72 to -0.45)
      - the senders gain that much setup margin
 
 A tree that is only balanced at the pins therefore needs about 1.7 ns of extra delay on the hit lines at the slow
 corner and 0.7 ns at the fast corner, so balancing the clock to the slice's registers is the better choice. The same
-holds for ``pclk`` and the APB requester, with an insertion of about 0.93 ns at the slow corner in release 2.0 (the
-mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-13) against 1.04 ns in 1.2 and about 0.8 ns
-in 1.1. The ``apb_rdata`` clock-to-output in the models is 1.39 to 1.68 ns at the slow corner (1.2: 1.58 to 2.14 ns,
-1.1: 1.31 to 1.65 ns). The 84 APB registers lie spread between the APB pins and the configuration block, and that
-spread sets the tree's delay more than its cells do (run cts-04). ``pclk``'s insertion stays well under the 2.7 ns
-limit, and its port budgets and skew pass (sign-off ``clocks``).
+holds for ``pclk`` and the APB requester, with an insertion of about 1.17 ns at the slow corner in release 2.1 (the
+mean arrival at the APB port registers, sign-off ``clocks`` in run signoff-15) against 0.93 ns in 2.0, 1.04 ns in 1.2
+and about 0.8 ns in 1.1. The ``apb_rdata`` clock-to-output in the models is 1.66 to 2.30 ns at the slow corner (2.0:
+1.39 to 1.68 ns, 1.2: 1.58 to 2.14 ns). The 84 APB registers lie spread between the APB pins and the configuration
+block, and in 2.0 that spread set the tree's delay more than its cells did (run cts-04). ``pclk``'s insertion stays
+well under the 2.7 ns limit, and its port budgets and skew pass (sign-off ``clocks``).
 
 Mode switches
 -------------
@@ -125,8 +125,9 @@ Pins and power
 Release 2.0 has a new footprint: a die of 2363.52 x 1489.32 um (3,520,038 um2, 19.5% smaller than 1.x's 2636.64 x
 1659.42 um) with the same pins on the same edges, in the same order along each edge and on the same layers. A chip
 floorplan made for 1.x must be redone for it, so 2.0 is a new block version. Chips built with 1.x keep release 1.2.1,
-which stays buildable and signed off from its tag. The exact pin shapes are in ``flow/tsf_slice_2p0.footprint``, which
-``make footprint`` holds the LEF to. In outline, from the die's lower left corner:
+which stays buildable and signed off from its tag. Release 2.1 keeps 2.0's footprint. The exact pin shapes are in
+``flow/tsf_slice_2p0.footprint``, which ``make footprint`` holds the LEF to. In outline, from the die's lower left
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +164,8 @@ row (VDD at x = 721.94 and 1442.42 um, VSS at 1449.26 um). TopMetal2 is free for
 The IR drop is judged with the supply fed only where the chip's TopMetal2 straps are expected to cross the slice's
 TopMetal1 straps: east-west straps every 100 um, VDD and VSS in turn, so each net is joined once in 200 um along each
 strap of its own (``make power-sources`` writes these points from the routed DEF). The chip's grid over the slice must
-be at least that dense. On that assumption the static drop is 0.080% of the supply in release 2.0 (0.053% in 1.2),
-because the same current now flows in a smaller area.
+be at least that dense. On that assumption the static drop is 0.049% of the supply in release 2.1 (sign-off ``ir`` in
+run signoff-15), against 0.080% in 2.0 and 0.053% in 1.2.
 
 The slice carries filler cells but no metal fill. Its sign-off runs the kit's main and extra DRC rules on the block's
 GDS and leaves the density rules out (the ``drc`` check's note in run signoff-10), so metal and active
@@ -173,13 +174,15 @@ density over the slice are for the chip's fill and the chip's DRC to judge.
 Power
 -----
 
-Release 2.0 draws 61.3 mW in the fast workload (the sign-off's ``power`` check at the slow corner, 120.24 MHz), against
-61.5 mW for 1.2 and 83.3 mW for 1.0 and 1.1, so eight slices draw about 491 mW. The clock network fell by 0.2 mW: the
-145 clock gate cells that 1.2 kept clocked without a load are gone, and the tree's wires are shorter. Everything else
-is 1.2's, whose saving came from clock gates on the configuration tables and settings, close control's slots, the
-builders' hit counts and the seed queues (run power-02). The event buffers' 20.9 mW are their real accesses and stay.
-The clock tree carries 2,994 clock gate cells (148 gates and 2,846 copies, 1.2: 3,079), and its insertion delay to the
-registers is about 2.5 ns at the slow corner (2.65 ns in 1.2), which the 2.0 timing models carry.
+Release 2.1 draws 61.1 mW in the fast workload (the sign-off's ``power`` check at the slow corner, 120.24 MHz, run
+signoff-15), against 61.3 mW for 2.0, 61.5 mW for 1.2 and 83.3 mW for 1.0 and 1.1, so eight slices draw about 489 mW.
+The clock network takes 17.8 mW, against 18.0 mW in 2.0 and 18.2 mW in 1.2. Release 2.0 saved 0.2 mW there by dropping
+the 145 clock gate cells that 1.2 kept clocked without a load and by shorter tree wires. Everything else is 1.2's,
+whose saving came from clock gates on the configuration tables and settings, close control's slots, the builders' hit
+counts and the seed queues (run power-02). The event buffers' 20.9 mW are their real accesses and stay. The clock
+tree carries 2,957 clock gate cells (148 gates and 2,809 copies, 2.0: 2,994, 1.2: 3,079), and its insertion delay to
+the latest register at the slow corner is 2.55 ns in func_fast and 2.57 ns in func_slow, with 0.53 ns of skew
+(``make clock-tree``, against 2.59 ns in 2.0 and 2.65 ns in 1.2).
 
 Spare cells and ECOs
 --------------------
@@ -190,9 +193,9 @@ names start with ``spare_`` and each group's cells share a number (``spare_17_na
 spare flop's clock is tied low, so a metal-only fix connects a spare to the logic and, for a flop, to a leaf of the
 clock tree. The specification's floorplan section lists the mix.
 
-Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Releases 1.2
-and 2.0 are new layouts on all layers and carry the full set of 1,550 again, in the same groups and mix (in 2.0 they
-take 17,690 um2, 1.36% of the routed cell area). The planner and
+Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Releases 1.2,
+2.0 and 2.1 are new layouts on all layers and carry the full set of 1,550 again, in the same groups and mix (in 2.1
+they take 17,690 um2, 1.36% of the routed cell area of 1,305,280 um2, as in 2.0). The planner and
 script of 1.1's metal-only ECO stay at tag v1.1: they find 1.1's nets by name and function and would need a new plan
 for any other change.
 
@@ -209,7 +212,9 @@ Release 1.2's outline, pins and memory places are release 1.1's, so a chip floor
 for it. Release 1.2.1 keeps 1.2's layout and rewrites only the timing models' output tables, with a closer clock-slew
 axis. Release 2.0's views are those of its new layout in the smaller outline: every view is new, LEF included, and
 ``make footprint`` compares the LEF's SIZE and PIN sections, in order, and the memories' places with the 2.0
-footprint, and the order and layers of the pins along each edge with 1.2's.
+footprint, and the order and layers of the pins along each edge with 1.2's. Release 2.1's views are new again, LEF
+included, from its new layout in the same footprint. Its LEF equals the 2.0 footprint (``make footprint`` in run
+signoff-15), so a chip floorplan made for 2.0 stands for it.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +269,8 @@ The models are valid for loads from 0 to 0.100 pF and for clock slews up to 0.8 
 ``max_capacitance`` is the largest load of its tables, so the chip's timer flags a larger load instead of extrapolating.
 At the constraints' 0.020 pF the tables equal the flat timing. Between the load points they agree with it within
 0.7 ps (model check at 0.0125, 0.035 and 0.060 pF, run views-02). Between the clock slews they agree with it within
-1.5 ps in 1.2.1 and 0.6 ps in 2.0 (model check at 0.125, 0.25 and 0.5 ns, which ``make signoff`` runs; runs signoff-12
-and signoff-13). Release 1.2's views, with
+0.7 ps in 2.1, 0.6 ps in 2.0 and 1.5 ps in 1.2.1 (model check at 0.125, 0.25 and 0.5 ns, which ``make signoff`` runs;
+runs signoff-15, signoff-13 and signoff-12). Release 1.2's views, with
 points at 0.2, 0.4 and 0.8 ns alone, read every clock-to-output up to 5.6 ps early at a clock slew of 0.3 ns and 9.7
 ps early at 0.6 ns (run views-03): a chip that uses them with clock edges slower than 0.2 ns at the slice's pins
 should take release 1.2.1's views, which differ from 1.2's in nothing else. The delays carry no derate, because the
