@@ -195,7 +195,7 @@ clock tree. The specification's floorplan section lists the mix.
 
 Release 1.1 used 13 of them in a metal-only ECO on the 1.0 layout (tag v1.1, run record eco-metal-01). Releases 1.2,
 2.0 and 2.1 are new layouts on all layers and carry the full set of 1,550 again, in the same groups and mix (in 2.1
-they take 17,690 um2, 1.36% of the routed cell area of 1,305,280 um2, as in 2.0). The planner and
+they take 17,690 um2, 1.36% of the routed cell area of 1,305,278 um2, as in 2.0). The planner and
 script of 1.1's metal-only ECO stay at tag v1.1: they find 1.1's nets by name and function and would need a new plan
 for any other change.
 

@@ -557,7 +557,8 @@ With these, the plan expects the latest register at about 2.58 ns on estimates a
 path sized to the aim of 2.62 ns, and about 2.5 to 2.6 ns with extracted parasitics, with skew near 0.5 ns, which the
 memories' spread rule bounds. The routed 2.0 layout measured 2.509 and 2.511 ns with skew 0.507 ns on the flow's own
 extraction (run route-02), and 2.592 ns in both modes with skew 0.545 ns on the sign-off's parasitics (run
-signoff-13), 108 ps inside the limit against 39 ps in 1.2.
+signoff-13), 108 ps inside the limit against 39 ps in 1.2. Release 2.1's layout, with the same tree plan, measured
+2.554 and 2.566 ns with skew 0.534 ns (run signoff-15).
 
 The APB, scan and mux clocks get a tree call of their own. The insertion of ``pclk`` is set by the spread of the 84
 APB registers more than by the buffer sizes: they lie over 368 x 499 um in 1.1 (0.90 ns), 720 x 764 um in 1.2
@@ -565,6 +566,8 @@ APB registers more than by the buffer sizes: they lie over 368 x 499 um in 1.1 (
 placement the tree builder's own choice gave 1.10 ns at the tree stage, a tree of buf_2 to buf_8 alone 1.29 ns and a
 hand-built tree of buf_4 leaves under buf_8 and buf_16 cells 1.56 ns (run cts-04), so the builder keeps choosing the
 cells. On the routed 2.0 layout the APB registers are clocked 0.93 ns after ``pclk`` on average (1.04 ns in 1.2,
-sign-off ``clocks``).
+sign-off ``clocks``). On release 2.1's layout they lie over about 839 x 609 um and are clocked 1.17 ns after ``pclk``
+(run signoff-15), so there the spread alone does not set the delay. The cause of that rise has not been analysed, and
+it stays well inside the limit.
 
 Spare cells keep their groups and bins: 100 groups over 10 x 6 bins, now 233.5 x 243.2 um each.

@@ -83,9 +83,9 @@ Open items and weaknesses:
   the core can take one, so no input sequence shows the stale flag at the ports.
 - Control mutant 108 (the x1 mapper's data register loaded without `cluster_valid`) survives. No output can show it,
   because the comparator banks load the mapped coordinates only with `mapped_valid`.
-- `pclk`'s insertion (1.17 ns at the slow corner, mean arrival at the APB port registers) is set by the spread of the
-  84 APB registers between the APB pins and the configuration block, not by the tree's cells (run cts-04); it stays
-  well under the 2.7 ns limit.
+- `pclk`'s insertion rose from 0.93 ns in 2.0 to 1.17 ns in 2.1 (slow corner, mean arrival at the APB port
+  registers, run signoff-15), and `apb_rdata`'s clock-to-output with it, although the 84 APB registers lie closer
+  together. The cause has not been analysed. It stays well under the 2.7 ns limit, and the port skew and budgets pass.
 - Release 2.1's worst hold slack is +0.048 ns (2.0: +0.029 ns), on a path from the pin `scan_in[10]`.
 - The reset budgets for the chip's SDC are timed on the 2.1 layout (run signoff-15); the notes of 1.0 to 1.2 carried
   1.0's figures, which 1.2 did not keep (6.15 ns for `rst_n` into the core, not 6.88; integration notes, Resets).
