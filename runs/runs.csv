@@ -55,3 +55,4 @@ signoff-14,6bee3c3,five 2.0 mends signed off from a fresh checkout,0.838,0.0,0.0
 release-07,dc7e01b,release run of the five 2.0 mends,0.838,0.0,0.039,0,0,,release run SIGNOFF PASS 30 passed at the record commit (landed as dc7e01b with the same tree); not tagged
 signoff-15,4621fe9,release 2.1 signed off from a fresh checkout,0.865,0.0,0.048,0,0,,layout of 8fb5a0e (make gds) then make signoff --record exits 0 in 3145 s: SIGNOFF PASS 28 passed; insertion 2.554/2.566 skew 0.534; 0 of 2957 gates without a load; power 61.11 mW; ECO added 7 cells for a 0.012 ns hold miss
 mode-switch-01,4621fe9,mode switches on the routed netlist of release 2.1,,,,,,,20 switches; shortest phase 4.158 ns; first event after each window at C + 72 in 20 of 20; 288 events judged; 295 words lost in the stops (19 trailers)
+release-08,e1fe56b,release 2.1 sign-off (release run),0.865,0.0,0.048,0,0,,release run SIGNOFF PASS 30 passed in 871 s: lock record goals (die 3520038 um2; power_mw 61.11) pass; extra DRC rules in signoff-15; tagged v2.1

@@ -31,7 +31,7 @@ what changed for the chip is in the integration notes.
 | 1.2 | v1.2, 2f89ff1 | new layout on all layers: clock gates on 135 more register groups, clock tree planned for them; 1.1's function and footprint | signoff-11, release-04 |
 | 1.2.1 | v1.2.1, 079bb5d | 1.2's layout; timing models' output tables with clock slews at 0.15, 0.3 and 0.6 ns too (1.2's read up to 9.7 ps early between points, run views-03) | signoff-12, release-05 |
 | 2.0 | v2.0, 7d21967 | new footprint: 1.2's function in a die 19.5% smaller at 65% starting utilization; clock tree with no gate left without a load | signoff-13, release-06 |
-| 2.1 | v2.1 | new layout on all layers in 2.0's footprint: six RTL defects of 2.0 mended (packet rules after a lost trailer, last-closed mark, late packet while closed, APB handshake through `rst_n` and `presetn`) | signoff-15, release-08 |
+| 2.1 | v2.1, e1fe56b | new layout on all layers in 2.0's footprint: six RTL defects of 2.0 mended (packet rules after a lost trailer, last-closed mark, late packet while closed, APB handshake through `rst_n` and `presetn`) | signoff-15, release-08 |
 
 Each release stays buildable and signed off from its tag: `git checkout v1.0.1 && make signoff` builds and signs off
 1.0.1 (2 h 11 min, run signoff-08), `git checkout v1.1 && make signoff` builds 1.0.1 and then 1.1 as a metal-only ECO
